@@ -1,0 +1,182 @@
+==============================================================================
+DAVOS-SSD Design Review
+==============================================================================
+
+1 Findings
+==============================================================================
+
+The architecture was worked through before design work began, with concrete
+cases from ordinary operation, from limits and mode changes, and from the
+budgets. Each finding was shown with its failing case, and its fix now stands
+in the specification or the interface specification. Findings S1 to S3 came
+from a second reading of the same architecture. The findings are listed
+below with the bench run or flow run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Pair P is seen in an epoch of parity 0, and the port then stays idle
+       over two epoch changes. The next descriptor of P carries parity 0
+       again, nothing is cleared, and P tests as old with the old counts still
+       in the sketch.
+     - serious
+     - An epoch change sets a pending flag, and the next accepted descriptor
+       carries a first-of-epoch mark on which every table clears
+       (specification, section 4.5).
+     - Bench run epoch, with an idle gap over two epoch changes and then the
+       same pair and source.
+   * - R2
+     - The first descriptor of an epoch writes word W, and the next two
+       sample the valid flop of W before that write lands. They see W as not
+       valid, so one pair counts as new three times and the sketch loses an
+       increment.
+     - serious
+     - A forwarded word counts as valid, and the valid flop decides only when
+       nothing is forwarded (specification, section 4.2).
+     - Bench run epoch, with a burst of one pair and one source across an
+       epoch change.
+   * - R3
+     - The marked descriptor reads W at the edge at which an older
+       descriptor writes W. If that write is kept, the marked descriptor uses
+       a macro read made during a write, and a scrambled word stays valid for
+       the whole epoch.
+     - serious
+     - The clear acts before the marked read and has priority over the older
+       writes at that edge and the next, which are dropped (specification,
+       section 4.5).
+     - Bench run epoch, with the macro model scrambling every read at the
+       edge of a write to the same address.
+   * - R4
+     - Source S is watched at slot 5 under one seed set. A new seed set loads
+       at the next epoch, S now hashes to slot 37, loses its watched flag and
+       is promoted again while slot 5 still holds it.
+     - serious
+     - Seeds load only with a marked descriptor, and a load flushes the watch
+       table by the same mark and priority (specification, section 4.6).
+     - Bench run seeds, which promotes S, writes the seeds and crosses an
+       epoch, then finds an empty table and one report for S.
+   * - R5
+     - A block starts a four-flit report in a two-cycle gap, and a packet from
+       upstream arrives behind it. With a fixed forwarding latency of two
+       cycles, one of the two packets is overwritten.
+     - serious
+     - No block inserts a flit. Reads fill a blank data flit in place,
+       records fill blank report packets that the ring master sends round,
+       and the watch table is reached through indirect registers (interface
+       specification, section 5).
+     - Bench runs ring and reports, with back-to-back packets for this block
+       and for others and with fills and reads in one stream.
+   * - R6
+     - A core reset asserts in the middle of a packet. The successor of the
+       cut packet is decoded out of frame downstream, and after the reset the
+       block takes a payload flit for a header.
+     - serious
+     - The flits of a packet are contiguous, a cut packet is not acted on,
+       and after a reset the node decodes nothing before a packet boundary
+       (interface specification, section 5.4).
+     - Bench run core_reset, with the reset asserted and released in
+       mid-packet and a register write in the first cycle after the release.
+   * - R7
+     - Region A held the ingress, every hash unit and the filter logic, 69% of
+       the cells in 28% of the width, for a local density of 80% to 87%.
+     - serious
+     - The source hash units move to region B beside the sketch rows, and
+       each region is sized from its own cell area at about 55% density
+       (specification, section 12).
+     - First placement, with the density per region from the floorplan
+       script.
+   * - R8
+     - At D = 5 a stack of five 128x64 macros is 168 um tall, more than the
+       core height of about 165 um.
+     - serious
+     - A stack taller than the core splits into two columns at least 14 um
+       apart, and at D = 5 the minimum takes one more stage, for a latency of
+       10 (specification, section 4.1). At the chosen D = 4 a stack is
+       134.4 um tall and fits.
+     - Floorplan script check and first placement.
+   * - R9
+     - Sources A and B share a watch slot and are both over the threshold.
+       Each evicts the other on every new pair, so nearly every cycle promotes
+       and the records of a third source are dropped.
+     - minor
+     - An occupied slot is replaced at most once per epoch, and a refused
+       promotion is counted in ``REFUSED_COUNT`` without a record
+       (specification, section 4.7).
+     - Bench run reports, with two sources in one slot and a third elsewhere
+       whose record arrives.
+   * - R10
+     - Under full load a ring read of the watch table takes a descriptor slot
+       after 16 cycles, so the accepted rate falls to 16 of 17 while reads
+       are pending.
+     - minor
+     - Accepted as a stated cost. Each read under full load takes one slot,
+       ring writes use the write port in cycles without a promotion, and the
+       sustained rate is specified while no read is pending (interface
+       specification, section 8.6).
+     - Bench run workload measures one descriptor per cycle, and bench run
+       ring counts the slots that reads take.
+   * - R11
+     - Macro columns were set at 8% of the core width, narrower than the
+       8.36 um macro for any width under 104.5 um.
+     - minor
+     - Column widths are given in microns, as the macro width plus a
+       pin-access keep-out (specification, section 12).
+     - Floorplan script check of macro positions and widths.
+   * - R12
+     - The power run adds the 1.8 mW of each SRAM to the internal power of
+       its Liberty, about 5.7 mW, so a grid sized for 21.6 mW of SRAM power
+       would carry about 90 mW.
+     - minor
+     - The grid is sized for about 7.5 mW a macro, and the specification says
+       how the power run counts the SRAMs (specification, section 13).
+     - First power and IR run.
+   * - S1
+     - With only a cap, the block signs off on a 250 ps clock tree. At the
+       chip the parser's data then arrives 100 ps later than the input budget
+       assumed, and a verdict launched at 250 ps can change 60 ps later,
+       before the traffic manager captures at 350 ps, so hold fails.
+     - serious
+     - The insertion delay has a window with a lower limit as well as the cap
+       (specification, section 13), checked by a project script on the
+       frozen and ECO databases.
+     - Clock tree check on the frozen and ECO databases.
+   * - S2
+     - After a core reset the node resumed only after an idle cycle, so a
+       busy ring that carries packets back to back with no gap stayed cut at
+       this block for ever.
+     - serious
+     - The node resumes after a cycle with valid low or a flit with the last
+       flag, and a busy ring rejoins at the next packet boundary (interface
+       specification, section 5.4).
+     - Bench run core_reset, with back-to-back packets across the release.
+   * - S3
+     - An indirect watch-table read had no completion rule, so under load a
+       read of the data registers could return the data of another entry.
+     - serious
+     - Each command latches its address and data, ``WATCH_BUSY`` is set until
+       the access completes, and a refused command or a data read while busy
+       returns retry (interface specification, sections 6.2, 6.3, 8.6 and
+       8.7).
+     - Bench run ring.
+
+2 Checked and found to hold
+==============================================================================
+
+Back-to-back descriptors of one pair, of one source, and of sources that share
+a sketch word or a watch slot are served by the two-entry forwarding, and the
+descriptor right behind a promotion sees it. The largest loop budget, the
+sketch loop, leaves about 340 ps of the core period. The 290 pins of the west
+edge need under 30 um of it. The verdict latency of 9 cycles, 10 at D = 5, is
+within the bound of 12. A watch-table read under full load is served within
+23 edges of its command, the 21 records that the report path holds fill at
+most 63 of the 64 FIFO words, and a register read right behind a write to the
+same register returns the written value. No figure yet shows whether the
+insertion delay window and the SLVT share can be met, and both are left to
+the first clock tree and the first placement.

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# =============================================================================
+# tests/ci.sh  Landing checks: sign-off subset, placement, own checks
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Sign-off verdict: PASS, OPEN or PARTIAL exits 0
+signoff_only() {
+  signoff run signoff/davos_ssd.toml --only "$1" > "build/ci/signoff_$2.log" 2>&1
+  local rc=$?
+  tail -n 40 "build/ci/signoff_$2.log"
+  return $rc
+}
+
+signoff_early() {
+  signoff run signoff/davos_ssd.toml --early "$(make -s print-placed-odb)" > build/ci/signoff_early.log 2>&1
+  local rc=$?
+  tail -n 40 build/ci/signoff_early.log
+  return $rc
+}
+
+mkdir -p build/ci
+
+# Function
+step lock-design-bench-mutants signoff_only lock,design,bench,mutants function
+step xcheck tests/xcheck/run.sh
+
+# Flow through global placement
+step place make ci-place
+step early signoff_early
+step floorplan-checks make check-floorplan
+step check-failures tests/checks_fail.sh
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
