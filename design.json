@@ -43,7 +43,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/davos_model.py",
+  "model": "model/davos_ssd_model.py",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -167,7 +167,10 @@ section 6.1). A blank report header that is not filled leaves with its hop
 count decremented, modulo 16, so that the ring master can tell which block
 filled a packet. The record leaves the head when the fourth flit of the packet
 is forwarded. If the packet ends, by a last flag or by valid falling, before
-its fourth flit, the record stays in the head for the next blank packet.
+its fourth flit, the record stays in the head for the next blank packet. A
+cut report is filled as far as it goes. The second flit of a read is filled,
+and the fourth flit of a report takes record word 2, whether or not it carries
+the last flag. Later flits of any packet leave unchanged.
 
 5.4 Framing, cut packets and reset
 ------------------------------------------------------------------------------
@@ -345,7 +348,7 @@ Each read under full load therefore costs one descriptor slot. The sustained
 rate of one descriptor per cycle holds while no read is pending.
 
 A table write command takes effect at edge c and writes the entry at the first
-edge e > c at which no promotion is written. ``WATCH_BUSY`` clears at e, also
+edge e > c at which no promotion is decided. ``WATCH_BUSY`` clears at e, also
 when a seed-load flush drops the write (the specification, section 4.6).
 
 8.7 Command while busy

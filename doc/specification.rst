@@ -185,14 +185,22 @@ writes nothing. The counter value of the row is the selected counter after the
 increment, or as read for a pair that is not new. The minimum is the smallest
 of the D row values.
 
+Note that a counter cannot saturate within one epoch at D = 4. Every new pair
+sets at least one of the 4 x 8,192 filter bits, so an epoch holds at most
+32,768 new pairs, and no promotion happens at a ``THRESHOLD`` above 32,768.
+The saturation is kept so that the counter never wraps whatever the depth and
+filter size.
+
 4.5 Epochs
 ------------------------------------------------------------------------------
 
-The epoch timer counts ticks. At a tick at which the count plus one reaches
-``EPOCH_LENGTH`` (or at every tick while ``EPOCH_LENGTH`` is 0 or 1), the
-epoch changes and the count restarts at 0. Otherwise the count advances by
-one. Writing 1 to ``CONTROL.NEW_EPOCH`` also changes the epoch, at the edge of
-the register write, and restarts the count.
+The epoch timer counts ticks. At a tick at which the count plus one is at
+least ``EPOCH_LENGTH`` (so at every tick while ``EPOCH_LENGTH`` is 0 or 1),
+the epoch changes and the count restarts at 0. Otherwise the count advances by
+one. A tick is compared with ``EPOCH_LENGTH`` as it stands in the cycle before
+the edge of the tick. Writing 1 to ``CONTROL.NEW_EPOCH`` also changes the
+epoch, at the edge of the register write, and restarts the count. A tick at
+that same edge is not counted, and the epoch changes once.
 
 An epoch change sets a pending flag. The next descriptor accepted while the
 flag is set carries a first-of-epoch mark, and its acceptance clears the flag.
@@ -218,8 +226,9 @@ The epoch of a descriptor is the count in the cycle after its edge a+7.
 The 2D hash seeds of 64 bits are written into shadow registers. A write to any
 seed sets ``STATUS.SEED_PENDING``. When a marked descriptor is accepted while
 the flag is set, every active seed loads its shadow at that edge, the flag
-clears, and the descriptor carries a flush flag besides its mark. A seed
-written at the edge of a load stays pending for the next mark. Seeds therefore
+clears, and the descriptor carries a flush flag besides its mark. The load
+takes each shadow as it stood in the cycle before that edge, so a seed written
+at the edge of a load stays pending and loads at the next mark. Seeds therefore
 change only at an epoch change, and no table is indexed by two seed sets.
 
 The watch index comes from source hash 0, so a load flushes the watch table.
@@ -262,7 +271,8 @@ stand in the cycle after edge a+7.
 
 A ring write to the table (the interface specification, section 6.3) uses the
 write port at the first edge after its command at which no promotion is
-written, and enters the forwarding like a promotion.
+decided, and enters the forwarding like a promotion. A promotion that a flush
+drops still takes the port.
 
 5 Hash units
 ==============================================================================

@@ -56,7 +56,7 @@ reason = "in scan mode the reset pins bypass their synchronizers so that the tes
 # Scan
 # =============================================================================
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"

@@ -1,0 +1,1088 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Stimulus and expected outputs of every bench run
+# ============================================================================
+
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bench_run import Run, header, ipv4_mapped
+from address_search import (HostPool, host4, host6, slot_of, destinations_sharing_filter_word,
+                            destinations_sharing_filter_bit)
+from hash_unit import MASK64
+from davos_ssd_model import (
+    REG_ID, REG_CONTROL, REG_THRESHOLD, REG_EPOCH_LENGTH, REG_EPOCH, REG_STATUS,
+    REG_SEED_PAIR, REG_SEED_SOURCE, REG_DESC_COUNT, REG_NEW_PAIR_COUNT, REG_PROMOTE_COUNT,
+    REG_REFUSED_COUNT, REG_DROP_COUNT, REG_WATCH_ADDR, REG_WATCH_CMD, REG_WATCH_TAG_HI,
+    REG_WATCH_TAG_LO, REG_WATCH_STATE, TYPE_READ, TYPE_WRITE, TYPE_REPORT, DEPTH)
+
+ROOT       = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES      = os.path.join(ROOT, 'tests', 'cases')
+CYCLE_CAP  = 150000
+
+COUNTERS = (REG_DESC_COUNT, REG_NEW_PAIR_COUNT, REG_PROMOTE_COUNT, REG_REFUSED_COUNT,
+            REG_DROP_COUNT)
+
+REGISTERS = ((REG_ID, REG_CONTROL, REG_THRESHOLD, REG_EPOCH_LENGTH, REG_EPOCH, REG_STATUS)
+             + tuple(REG_SEED_PAIR + u for u in range(DEPTH))
+             + tuple(REG_SEED_SOURCE + u for u in range(DEPTH))
+             + COUNTERS
+             + (REG_WATCH_ADDR, REG_WATCH_CMD, REG_WATCH_TAG_HI, REG_WATCH_TAG_LO, REG_WATCH_STATE))
+
+UNKNOWN = (0x0006, 0x000F, 0x0014, 0x0017, 0x001C, 0x001F, 0x0025, 0x002F, 0x0035, 0x0040,
+           0x0101, 0x1002, 0x8020, 0x8034, 0xFFFF)
+
+
+# ============================================================================
+# Ring master helpers
+# ============================================================================
+def read_counters(run):
+    for address in COUNTERS:
+        run.read(address)
+    run.read(REG_EPOCH)
+    run.read(REG_STATUS)
+
+
+def read_table_data(run):
+    run.read(REG_WATCH_TAG_HI)
+    run.read(REG_WATCH_TAG_LO)
+    run.read(REG_WATCH_STATE)
+
+
+def table_read(run, slot):
+    run.write(REG_WATCH_ADDR, slot)
+    run.write(REG_WATCH_CMD, 1)
+    wait_for_table(run)
+    read_table_data(run)
+
+
+def wait_for_table(run):
+    # The command takes effect two edges after its data flit, so WATCH_BUSY
+    # is looked at only from then on.
+    run.drain_ring()
+    run.advance(2)
+    run.until(lambda: not run.model.watch_busy)
+
+
+def table_write(run, slot, tag, state, command=True):
+    run.write(REG_WATCH_ADDR, slot)
+    run.write(REG_WATCH_TAG_HI, tag >> 64)
+    run.write(REG_WATCH_TAG_LO, tag & MASK64)
+    run.write(REG_WATCH_STATE, state)
+    if command:
+        run.write(REG_WATCH_CMD, 2)
+
+
+def records_left(model):
+    return (model.head is not None or model.held or model.staging or model.loader is not None
+            or model.inflight)
+
+
+def drain_reports(run, hop=3):
+    run.drain_ring()
+    while records_left(run.model):
+        run.report_blank(hop)
+        run.drain_ring()
+    run.advance(4)
+
+
+def set_epoch_length(run, length, control=3):
+    # No tick may fall between the EPOCH_LENGTH write and the NEW_EPOCH write
+    # that restarts the count, or the count could pass the new length.
+    while any(run.ring_start() + k in run.ticks for k in (3, 4, 5)):
+        run.ring_idle()
+    run.write(REG_EPOCH_LENGTH, length)
+    run.write(REG_CONTROL, control | 4)
+
+
+def next_epoch_change(run, earliest):
+    # Counts the predicted ticks forward from the timer state of the model.
+    count = run.model.timer_count
+    length = run.model.epoch_length
+    edge = run.now + 1
+    while True:
+        if edge in run.ticks:
+            if length <= 1 or count + 1 >= length:
+                if edge >= earliest:
+                    return edge
+                count = 0
+            else:
+                count += 1
+        edge += 1
+
+
+def align_ring_and_descriptors(run):
+    run.drain_ring()
+    run.drain_descriptors()
+    run.advance(3)
+
+
+# ============================================================================
+# workload
+# ============================================================================
+def workload(run):
+    run.power_up()
+    run.read(REG_ID)
+    run.write(REG_THRESHOLD, 32)
+    run.write(REG_CONTROL, 3)
+    run.read(REG_THRESHOLD)
+    run.read(REG_STATUS)
+    run.drain()
+
+    rng = run.random
+    servers = [host4(0x100000 + i, first=172) for i in range(48)]
+    servers += [host6(0x300000 + i, prefix=0x20010DB8) for i in range(16)]
+    ports = (443, 443, 443, 80, 80, 53, 22, 123, 8080, 993)
+    clients = []
+    for i in range(420):
+        source = host4(0x20000 + i * 7) if i % 3 else host6(0x40000 + i)
+        flows = [(rng.choice(servers), rng.choice(ports)) for _ in range(rng.randint(1, 4))]
+        weight = rng.choice((1, 1, 1, 2, 3, 8))
+        clients.append((source, flows, weight))
+    weights = [weight for _, _, weight in clients]
+
+    # host scans of 10.i.0.0/16 on one port, port scans of one server
+    scanners = []
+    for i in range(7):
+        scanners.append(('hosts', host6(0x500000 + i, prefix=0x20010DB7), [i, 0]))
+    for i in range(3):
+        scanners.append(('ports', host4(0x700000 + i, first=100), [servers[i], 0]))
+
+    def scan_target(kind, state):
+        state[1] += 1
+        if kind == 'hosts':
+            return ipv4_mapped(10, state[0], (state[1] >> 8) & 255, state[1] & 255), 445
+        return state[0], state[1]
+
+    length = 6000
+    start = run.now
+    for _ in range(length):
+        if rng.random() < 0.22:
+            kind, source, state = rng.choice(scanners)
+            dst, dport = scan_target(kind, state)
+            run.send(source, dst, dport)
+        else:
+            source, flows, _ = rng.choices(clients, weights)[0]
+            dst, dport = rng.choice(flows)
+            run.send(source, dst, dport)
+
+    for t in range(0, length - 80, 40):
+        if t % 1480 == 720:
+            read_counters(run)
+        else:
+            run.report_blank(hop=2)
+        run.ring_idle(t + 40 - len(run.flits))
+    run.drain_descriptors()
+    run.window = (start, start + length - 1)
+    for n in range(start, start + length):
+        if not run.expected[n][1].desc_ready:
+            raise AssertionError('workload: desc_ready low in the throughput window')
+
+    run.drain()
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
+# hazards
+# ============================================================================
+def hazards(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 4)
+    run.drain()
+    pool = HostPool(5000)
+
+    # one pair, gaps of 0 to 3
+    for gap in range(4):
+        src = pool.fresh()
+        dst = pool.fresh()
+        for _ in range(4):
+            run.send(src, dst, 443)
+            run.gap(gap)
+    run.gap(4)
+
+    # one source crossing the threshold, then the descriptors behind its promotion
+    for gap in range(4):
+        src = pool.fresh()
+        for _ in range(8):
+            run.send(src, pool.fresh(), 80)
+            run.gap(gap)
+    run.gap(4)
+
+    # sources sharing a sketch word, with and without sharing the counter
+    for row in range(DEPTH):
+        for same_counter in (False, True):
+            for gap in range(4):
+                first, second = pool.sharing_sketch_word(row, same_counter)
+                for _ in range(3):
+                    run.send(first, pool.fresh(), 80)
+                    run.gap(gap)
+                    run.send(second, pool.fresh(), 80)
+                    run.gap(gap)
+    run.gap(4)
+
+    # sources sharing a watch slot
+    for gap in range(4):
+        first, second, third = pool.sharing_slot(3)
+        for _ in range(3):
+            run.send(first, pool.fresh(), 22)
+            run.send(second, pool.fresh(), 22)
+        run.gap(2)
+        run.send(first, pool.fresh(), 22)
+        run.gap(gap)
+        run.send(second, pool.fresh(), 22)
+        run.gap(gap)
+        run.send(first, pool.fresh(), 22)
+        run.gap(gap)
+        run.send(second, pool.fresh(), 22)
+        run.gap(gap)
+        for _ in range(5):
+            run.send(third, pool.fresh(), 22)
+            run.gap(gap)
+        run.gap(3)
+
+    # a source in the slot of a promotion, right behind it
+    for gap in range(4):
+        first, second = pool.sharing_slot(2)
+        for _ in range(3):
+            run.send(second, pool.fresh(), 25)
+        for _ in range(4):
+            run.send(first, pool.fresh(), 25)
+        run.gap(gap)
+        run.send(second, pool.fresh(), 25)
+        run.send(first, pool.fresh(), 25)
+        run.gap(4)
+
+    # pairs sharing a filter word, and pairs sharing a filter bit
+    for bank in range(DEPTH):
+        for gap in range(4):
+            src = pool.fresh()
+            for dst in destinations_sharing_filter_word(src, 53, bank, 4, start=100 * bank + 1000 * gap):
+                run.send(src, dst, 53)
+                run.gap(gap)
+            one, other = destinations_sharing_filter_bit(src, 53, bank, start=7000 + 100 * gap)
+            run.send(src, one, 53)
+            run.gap(gap)
+            run.send(src, other, 53)
+            run.gap(gap)
+            run.send(src, one, 53)
+            run.gap(3)
+
+    run.drain()
+    read_counters(run)
+    for slot in (slot_of(first), slot_of(second)):
+        table_read(run, slot)
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
+# epoch
+# ============================================================================
+def epoch(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 3)
+    set_epoch_length(run, 100000)
+    run.drain()
+    pool = HostPool(9000)
+
+    # idle gap over several epoch changes, then the same pair and source
+    source = pool.fresh()
+    destinations = [pool.fresh() for _ in range(4)]
+    run.send(source, destinations[0], 80)
+    run.send(source, destinations[1], 80)
+    run.drain()
+    run.read(REG_EPOCH)
+    set_epoch_length(run, 2)
+    run.drain_ring()
+    run.advance(45)
+    set_epoch_length(run, 100000)
+    run.read(REG_EPOCH)
+    run.drain()
+    run.send(source, destinations[0], 80)
+    run.send(source, destinations[2], 80)
+    run.send(source, destinations[3], 80)
+    run.drain()
+    run.read(REG_EPOCH)
+    read_counters(run)
+    drain_reports(run)
+
+    # bursts of one source across tick-driven epoch changes, marked at index k
+    run.write(REG_THRESHOLD, 6)
+    set_epoch_length(run, 3)
+    run.drain()
+    filler_source = pool.fresh()
+    filler_destination = pool.fresh()
+    for case, mark_index in enumerate((4, 3, 2, 5, 1, 0, 4, 3)):
+        change = next_epoch_change(run, run.now + mark_index + 2)
+        while run.now < change - mark_index:
+            run.send(filler_source, filler_destination, 443)
+            run.cycle()
+        src = pool.fresh()
+        destinations = destinations_sharing_filter_word(src, 443, case % DEPTH, 12, start=500 * case)
+        if case == 6:
+            destinations = [destinations[0]] * 12
+        for dst in destinations:
+            run.send(src, dst, 443)
+        if case == 7:
+            run.send(src, destinations[0], 443)
+            run.send(src, destinations[6], 443)
+        run.drain()
+    run.read(REG_EPOCH)
+    read_counters(run)
+    drain_reports(run)
+
+    # bursts across NEW_EPOCH writes, one and two close together
+    set_epoch_length(run, 100000)
+    run.drain()
+    run.send(filler_source, filler_destination, 443)
+    for spacing, same_pair in ((None, False), (0, False), (1, False), (None, True)):
+        src = pool.fresh()
+        destinations = destinations_sharing_filter_word(src, 443, 1, 14, start=9000)
+        if same_pair:
+            destinations = [destinations[0]] * 14
+        align_ring_and_descriptors(run)
+        run.ring_idle(1)
+        run.new_epoch()
+        if spacing is not None:
+            run.ring_idle(spacing)
+            run.new_epoch()
+        for dst in destinations:
+            run.send(src, dst, 443)
+        run.drain()
+        run.read(REG_EPOCH)
+        drain_reports(run)
+
+    # idle gap with the pending mark and a source waiting in mid-count
+    source = pool.fresh()
+    for _ in range(2):
+        run.send(source, pool.fresh(), 8080)
+    run.drain()
+    run.new_epoch()
+    run.new_epoch()
+    run.drain()
+    run.advance(20)
+    run.send(source, pool.fresh(), 8080)
+    run.send(source, pool.fresh(), 8080)
+    run.send(source, pool.fresh(), 8080)
+    run.drain()
+    run.read(REG_EPOCH)
+    read_counters(run)
+    drain_reports(run)
+    run.drain()
+
+
+# ============================================================================
+# seeds
+# ============================================================================
+NEW_PAIR_SEEDS   = (0x0123456789ABCDEF, 0xF0E1D2C3B4A59687, 0x5555AAAA3333CCCC, 0x0F1E2D3C4B5A6978)
+NEW_SOURCE_SEEDS = (0x8BADF00DDEADBEEF, 0x1357924680ACE0BD, 0xA5A5A5A55A5A5A5A, 0x7FFFFFFF00000001)
+
+
+def write_seeds(run, pair_seeds, source_seeds):
+    for unit in range(DEPTH):
+        run.write(REG_SEED_PAIR + unit, pair_seeds[unit])
+        run.write(REG_SEED_SOURCE + unit, source_seeds[unit])
+
+
+def seeds(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 3)
+    run.drain()
+    pool = HostPool(12000)
+
+    # promote S under the reset seeds
+    source = pool.fresh()
+    old_slot = slot_of(source)
+    new_slot = slot_of(source, NEW_SOURCE_SEEDS)
+    if old_slot == new_slot:
+        raise AssertionError('seeds: source keeps its slot under the new seeds')
+    for _ in range(3):
+        run.send(source, pool.fresh(), 3389)
+    run.drain()
+    drain_reports(run)
+    table_read(run, old_slot)
+
+    # new seeds stay in the shadows until a mark
+    write_seeds(run, NEW_PAIR_SEEDS, NEW_SOURCE_SEEDS)
+    run.read(REG_STATUS)
+    run.read(REG_SEED_SOURCE)
+    run.read(REG_SEED_PAIR + 3)
+    run.drain()
+    run.send(source, pool.fresh(), 3389)
+    run.drain()
+
+    # cross an epoch: seed load and table flush
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(source, pool.fresh(), 3389)
+    run.drain()
+    run.read(REG_STATUS)
+    table_read(run, old_slot)
+    table_read(run, new_slot)
+
+    # S counts again under the new seeds and is reported once
+    for _ in range(5):
+        run.send(source, pool.fresh(), 3389)
+    run.drain()
+    read_counters(run)
+    drain_reports(run)
+    table_read(run, new_slot)
+
+    # promotions at the two edges dropped by a flush still count and report
+    first, second = pool.distinct_slots(2, avoid_slots=(new_slot,))
+    marked = pool.fresh()
+    for src in (first, second):
+        for _ in range(2):
+            run.send(src, pool.fresh(), 3389)
+    run.drain()
+    write_seeds(run, NEW_PAIR_SEEDS[::-1], NEW_SOURCE_SEEDS[::-1])
+    align_ring_and_descriptors(run)
+    while run.ring_start() + 3 in run.ticks:
+        run.ring_idle()
+        run.gap(1)
+    run.new_epoch()
+    run.gap(1)
+    run.send(first, pool.fresh(), 3389)
+    run.send(second, pool.fresh(), 3389)
+    run.send(marked, pool.fresh(), 3389)
+    run.drain()
+    read_counters(run)
+    for src in (first, second):
+        table_read(run, slot_of(src, NEW_SOURCE_SEEDS))
+        table_read(run, slot_of(src, NEW_SOURCE_SEEDS[::-1]))
+    drain_reports(run)
+
+    # a ring table write at the flushing edge is dropped
+    target = 17
+    write_seeds(run, NEW_PAIR_SEEDS, NEW_SOURCE_SEEDS)
+    table_write(run, target, (0xFEED << 112) | 0xBEEF, (1 << 63) | 0x1234, command=False)
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(pool.fresh(), pool.fresh(), 3389)
+    run.ring_idle(3)
+    run.write(REG_WATCH_CMD, 2)
+    run.drain()
+    table_read(run, target)
+    run.write(REG_WATCH_CMD, 2)
+    run.drain()
+    table_read(run, target)
+
+    # a seed written at the edge of a load stays pending
+    probe = pool.fresh()
+    first_seed = 0x0000111122223333
+    second_seed = 0x4444555566667777
+    run.write(REG_SEED_SOURCE, first_seed)
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.write(REG_SEED_SOURCE, second_seed)
+    run.gap(2)
+    run.send(probe, pool.fresh(), 3389)
+    run.drain()
+    run.read(REG_STATUS)
+    run.read(REG_SEED_SOURCE)
+    run.send(probe, pool.fresh(), 3389)
+    run.drain()
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(probe, pool.fresh(), 3389)
+    run.drain()
+    run.read(REG_STATUS)
+    read_counters(run)
+    drain_reports(run)
+    run.drain()
+
+
+# ============================================================================
+# ring
+# ============================================================================
+def unknown_packet(run, kind, length, hop):
+    flits = [(0 if length > 1 else 1, header(kind, 0x0002, hop, reserved=run.next_serial()))]
+    for k in range(1, length):
+        flits.append((1 if k == length - 1 else 0, 0x1111111111111111 * k))
+    run.packet(flits)
+
+
+def ring(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 2)
+    run.drain()
+    pool = HostPool(20000)
+
+    # records waiting in the head and the FIFO
+    for src in pool.distinct_slots(4):
+        run.send(src, pool.fresh(), 80)
+        run.send(src, pool.fresh(), 80)
+    run.drain()
+
+    # one stream with no gaps: this block, other blocks, done packets, other types, fills
+    run.read(REG_ID)
+    run.read(REG_THRESHOLD, hop=3)
+    run.write(REG_THRESHOLD, 9)
+    run.read(REG_THRESHOLD)
+    run.report_blank(hop=5)
+    run.report_blank(hop=5)
+    for hop in range(1, 16):
+        if hop % 2:
+            run.read(REG_DESC_COUNT, hop=hop)
+        else:
+            run.write(REG_THRESHOLD, 0x100 + hop, hop=hop)
+    run.read(REG_THRESHOLD)
+    run.packet([(0, header(TYPE_READ, REG_ID, 0, done=1, reserved=run.next_serial())), (1, 0xABCD)])
+    run.packet([(0, header(TYPE_WRITE, REG_THRESHOLD, 0, done=1, reserved=run.next_serial())),
+                (1, 0x77)])
+    run.packet([(0, header(TYPE_REPORT, 0, 4, done=1, reserved=run.next_serial())),
+                (0, 1), (0, 2), (1, 3)])
+    for kind, length in ((0, 1), (4, 2), (5, 3), (7, 5), (8, 2), (15, 1), (12, 4)):
+        unknown_packet(run, kind, length, hop=0)
+    run.report_blank(hop=0)
+    run.read(REG_STATUS)
+    run.report_blank(hop=15)
+    run.write(REG_CONTROL, 3)
+    run.read(REG_CONTROL)
+    run.report_blank(hop=1)
+    run.report_blank(hop=1)
+    run.read(REG_THRESHOLD)
+    run.drain()
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+    # a table entry in slot 5, then read it back with busy and retry
+    run.write(REG_THRESHOLD, 3)
+    tag = host6(0x5555)
+    table_write(run, 5, tag, (1 << 63) | (7 << 32) | 0)
+    run.drain()
+    run.write(REG_WATCH_ADDR, 5)
+    run.write(REG_WATCH_CMD, 1)
+    run.read(REG_WATCH_STATE)
+    run.read(REG_WATCH_STATE)
+    run.read(REG_WATCH_STATE)
+    run.read(REG_WATCH_TAG_HI)
+    run.read(REG_WATCH_TAG_LO)
+    run.drain()
+    slot_five = pool.with_slot(5)
+    for _ in range(4):
+        run.send(slot_five, pool.fresh(), 445)
+    run.drain()
+    table_read(run, 5)
+
+    # table reads under full load: one slot each, counted by DESC_COUNT
+    sources = [pool.fresh() for _ in range(24)]
+    run.read(REG_DESC_COUNT)
+    run.drain_ring()
+    start = run.now
+    for k in range(420):
+        run.send(sources[k % len(sources)], pool.fresh() if k % 3 else sources[0], 8443)
+    for k, slot in enumerate((5, slot_of(sources[1]), 40, slot_of(sources[2]))):
+        run.ring_idle(24)
+        run.write(REG_WATCH_ADDR, slot)
+        run.write(REG_WATCH_CMD, 1)
+        run.read(REG_WATCH_STATE)
+        run.read(REG_WATCH_CMD)
+        if k == 1:
+            run.write(REG_WATCH_CMD, 2)
+            run.write(REG_WATCH_CMD, 1)
+            run.read(REG_WATCH_TAG_HI)
+            run.write(REG_WATCH_ADDR, 6)
+            run.read(REG_WATCH_ADDR)
+            run.read(REG_STATUS)
+        run.ring_idle(26)
+        read_table_data(run)
+    run.until(lambda: run.now >= start + 300)
+    run.read(REG_DESC_COUNT)
+    run.drain()
+    run.read(REG_DESC_COUNT)
+    read_counters(run)
+    drain_reports(run)
+
+    # ring write to the slot that a promotion takes in the same cycles
+    for replaced in (1, 0):
+        src = pool.fresh()
+        intruder = pool.fresh()
+        slot = slot_of(src)
+        state = (1 << 63) | (replaced << 48) | (3 << 32) | run.model.epoch_count
+        table_write(run, slot, intruder, state, command=False)
+        align_ring_and_descriptors(run)
+        origin = run.now
+        for _ in range(8):
+            run.send(src, pool.fresh(), 1433)
+        # the third descriptor promotes at edge origin + 11; the command lands at origin + 10
+        run.ring_idle(7)
+        run.write(REG_WATCH_CMD, 2)
+        run.drain()
+        table_read(run, slot)
+        read_counters(run)
+        drain_reports(run)
+
+    # ring write with the valid bit clear, then the evicted source again
+    evicted = pool.fresh()
+    for _ in range(3):
+        run.send(evicted, pool.fresh(), 1434)
+    run.drain()
+    table_write(run, slot_of(evicted), evicted, 0x0000000400000000, command=False)
+    align_ring_and_descriptors(run)
+    for _ in range(4):
+        run.send(evicted, pool.fresh(), 1434)
+    run.ring_idle(4)
+    run.write(REG_WATCH_CMD, 2)
+    run.drain()
+    table_read(run, slot_of(evicted))
+    drain_reports(run)
+
+    # ring read served one edge ahead of a promotion into its slot
+    target = pool.fresh()
+    for _ in range(2):
+        run.send(target, pool.fresh(), 1435)
+    run.drain()
+    run.write(REG_WATCH_ADDR, slot_of(target))
+    align_ring_and_descriptors(run)
+    run.send(target, pool.fresh(), 1435)
+    run.ring_idle(4)
+    run.write(REG_WATCH_CMD, 1)
+    wait_for_table(run)
+    read_table_data(run)
+    drain_reports(run)
+
+    run.write(REG_THRESHOLD, 5)
+    run.packet([(1, header(TYPE_READ, REG_THRESHOLD, 0, reserved=run.next_serial()))])
+    run.packet([(1, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial()))])
+    run.packet([(0, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial())), (0, 11), (1, 12)])
+    run.read(REG_THRESHOLD)
+    run.packet([(0, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial()))])
+    run.ring_idle()
+    run.packet([(0, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial())), (0, 13)])
+    run.ring_idle()
+    run.packet([(0, header(TYPE_READ, REG_THRESHOLD, 0, reserved=run.next_serial()))])
+    run.ring_idle()
+    run.read(REG_THRESHOLD)
+    run.drain()
+    src = pool.fresh()
+    for _ in range(5):
+        run.send(src, pool.fresh(), 1521)
+    run.drain()
+    run.packet([(0, header(TYPE_REPORT, 0, 2, reserved=run.next_serial())), (0, 0)])
+    run.ring_idle()
+    run.packet([(0, header(TYPE_REPORT, 0, 2, reserved=run.next_serial())), (0, 0), (1, 0)])
+    run.packet([(1, header(TYPE_REPORT, 0, 2, reserved=run.next_serial()))])
+    run.read(REG_STATUS)
+    run.report_blank(hop=2)
+    run.read(REG_STATUS)
+    run.drain()
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
+# core_reset
+# ============================================================================
+def traffic_source(run, pool, count=40):
+    sources = [pool.fresh() for _ in range(count)]
+    destinations = [pool.fresh() for _ in range(16)]
+
+    def next_descriptor():
+        source = run.random.choice(sources)
+        if run.random.random() < 0.5:
+            return source, run.random.choice(destinations), 443
+        return source, pool.fresh(), 80
+    return next_descriptor
+
+
+def core_reset(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 3)
+    run.write(REG_EPOCH_LENGTH, 40)
+    run.drain()
+    pool = HostPool(30000)
+    traffic = traffic_source(run, pool)
+
+    # reset in mid-traffic and mid-packet on a ring with no gaps, and a
+    # write as the first packet after the boundary that ends the hunt
+    ring_origin = run.now
+    reset_at = ring_origin + 161
+    release_at = reset_at + 7
+    if (release_at + 1 - ring_origin) % 4 == 3 or (reset_at - ring_origin) % 4 in (0, 3):
+        raise AssertionError('core_reset: reset edges on a packet boundary')
+    for index in range(90):
+        if ring_origin + 4 * index == release_at + 4:
+            run.write(REG_THRESHOLD, 4)
+            run.read(REG_THRESHOLD)
+        else:
+            run.report_blank(hop=1)
+    end = ring_origin + 340
+    while run.now < end:
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        if not run.descriptors and run.now != reset_at - 8:
+            run.send(*traffic())
+        run.cycle()
+    run.drain_descriptors()
+    read_counters(run)
+    run.read(REG_THRESHOLD)
+    run.read(REG_EPOCH_LENGTH)
+    run.drain()
+
+    # reset with the ring idle at release: descriptor and write in the first cycles after
+    run.write(REG_THRESHOLD, 3)
+    run.drain()
+    reset_at = run.now + 30
+    release_at = reset_at + 5
+    first = release_at + 2
+    while run.now < first + 20:
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        if run.now == first + 1:
+            run.write(REG_THRESHOLD, 2)
+            run.read(REG_THRESHOLD)
+            run.read(REG_DESC_COUNT)
+        if not run.descriptors and run.now != reset_at - 8:
+            run.send(*traffic())
+        run.cycle()
+    run.drain_descriptors()
+    run.drain()
+    read_counters(run)
+
+    # reset with a table read pending, records held and seeds pending
+    source = pool.fresh()
+    for _ in range(3):
+        run.send(source, pool.fresh(), 80)
+    run.drain()
+    run.write(REG_SEED_SOURCE + 1, 0x1234)
+    run.write(REG_WATCH_ADDR, 9)
+    run.read(REG_STATUS)
+    run.drain()
+    reset_at = run.now + 30
+    release_at = reset_at + 5
+    while run.now < release_at + 4:
+        if run.now == reset_at - 4:
+            run.write(REG_WATCH_CMD, 1)
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        if not run.descriptors and run.now != reset_at - 8:
+            run.send(pool.fresh(), pool.fresh(), 80)
+        run.cycle()
+    run.descriptors.clear()
+    for address in (REG_STATUS, REG_WATCH_ADDR, REG_SEED_SOURCE + 1, REG_WATCH_CMD, REG_EPOCH_LENGTH):
+        run.read(address)
+    run.drain()
+    source = pool.fresh()
+    for _ in range(64):
+        run.send(source, pool.fresh(), 80)
+    run.drain()
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
+# ts_reset
+# ============================================================================
+def ts_reset(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 6)
+    set_epoch_length(run, 2)
+    run.drain()
+    pool = HostPool(40000)
+    traffic = traffic_source(run, pool, count=12)
+
+    events = []
+    for hold, lead in ((40, 60), (47, 66)):
+        low_at = run.now + lead
+        events.append((low_at, 0))
+        events.append((low_at + hold, 1))
+        end = low_at + hold + 90
+        while run.now < end:
+            for when, level in events:
+                if when == run.now:
+                    run.ts_rst_n = level
+                    if level:
+                        run.read(REG_EPOCH)
+                        run.read(REG_DESC_COUNT)
+            if not run.descriptors:
+                run.send(*traffic())
+            if not run.flits and run.now % 9 == 0:
+                run.read(REG_EPOCH)
+            run.cycle()
+        run.drain_descriptors()
+    run.drain()
+    read_counters(run)
+    drain_reports(run)
+    run.drain()
+
+
+# ============================================================================
+# reports
+# ============================================================================
+def reports(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 1)
+    run.drain()
+    pool = HostPool(50000)
+    sources = pool.distinct_slots(40)
+
+    # consecutive promotions overrun the staging queue
+    for src in sources[:10]:
+        run.send(src, pool.fresh(), 161)
+    run.drain()
+    read_counters(run)
+    run.drain()
+
+    # promotions three cycles apart fill the FIFO
+    for src in sources[10:40]:
+        run.send(src, pool.fresh(), 161)
+        run.gap(2)
+    run.drain()
+    read_counters(run)
+    run.drain()
+    drain_reports(run, hop=6)
+    read_counters(run)
+    run.drain()
+
+    # two sources in one slot over the threshold and a third elsewhere
+    run.write(REG_THRESHOLD, 3)
+    run.new_epoch()
+    run.drain()
+    first, second = pool.sharing_slot(2, avoid_slots=set(slot_of(src) for src in sources))
+    third = pool.with_slot((slot_of(first) + 1) % 64)
+    for k in range(24):
+        run.send(first, pool.fresh(), 514)
+        run.send(second, pool.fresh(), 514)
+        if k in (6, 7, 8, 15):
+            run.send(third, pool.fresh(), 514)
+    run.drain()
+    read_counters(run)
+    drain_reports(run)
+    table_read(run, slot_of(first))
+
+    # the next epoch allows one more replacement of that slot
+    run.new_epoch()
+    run.drain()
+    for _ in range(4):
+        run.send(first, pool.fresh(), 514)
+    for _ in range(4):
+        run.send(second, pool.fresh(), 514)
+    run.drain()
+    read_counters(run)
+    drain_reports(run)
+    table_read(run, slot_of(first))
+
+    # REPORT_EN off, then PROMOTE_EN off
+    run.write(REG_CONTROL, 1)
+    run.drain()
+    quiet = pool.distinct_slots(3, avoid_slots=(slot_of(first), slot_of(third)))
+    for src in quiet[:2]:
+        for _ in range(4):
+            run.send(src, pool.fresh(), 873)
+    run.drain()
+    read_counters(run)
+    run.write(REG_CONTROL, 2)
+    run.drain()
+    for _ in range(5):
+        run.send(quiet[2], pool.fresh(), 873)
+        run.send(quiet[0], pool.fresh(), 873)
+    run.drain()
+    read_counters(run)
+    run.write(REG_CONTROL, 3)
+    run.drain()
+    run.send(quiet[2], pool.fresh(), 873)
+    run.drain()
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
+# limits
+# ============================================================================
+def limits(run):
+    run.power_up()
+    pool = HostPool(60000)
+
+    # thresholds 0 and 1
+    for threshold in (0, 1):
+        run.write(REG_THRESHOLD, threshold)
+        run.new_epoch()
+        run.drain()
+        waiting, eager = pool.distinct_slots(2)
+        dst = pool.fresh()
+        run.write(REG_CONTROL, 2)
+        run.drain()
+        run.send(waiting, dst, 69)
+        run.drain()
+        run.write(REG_CONTROL, 3)
+        run.drain()
+        run.send(waiting, dst, 69)
+        run.send(eager, dst, 69)
+        run.send(eager, dst, 69)
+        run.send(waiting, pool.fresh(), 69)
+        run.send(waiting, dst, 69)
+        run.drain()
+        read_counters(run)
+        drain_reports(run)
+
+    # one source over a saturating filter, THRESHOLD 65535 then an exact threshold
+    run.write(REG_THRESHOLD, 0xFFFF)
+    run.new_epoch()
+    run.drain()
+    scanner = pool.fresh()
+    base = host6(0x77777, prefix=0x20010DBF)
+    first_part = 9000
+    total = 36000
+    new_before = run.model.new_pair_count
+    for k in range(first_part):
+        run.send(scanner, base + k, 6000, tag=0x5A5A)
+    run.until(lambda: len(run.descriptors) < 40, limit=40000)
+    count_now = run.model.new_pair_count - new_before
+    target = 12000
+    if count_now >= target - 200:
+        raise AssertionError('limits: count %d already near the threshold' % count_now)
+    run.read(REG_NEW_PAIR_COUNT)
+    run.write(REG_THRESHOLD, target)
+    for k in range(first_part, total):
+        run.send(scanner, base + k, 6000, tag=0x5A5A)
+    run.drain_descriptors()
+    run.drain()
+    read_counters(run)
+    drain_reports(run)
+
+    # EPOCH_LENGTH 0 and 1
+    for length in (0, 1):
+        set_epoch_length(run, length)
+        run.drain()
+        src = pool.fresh()
+        for k in range(90):
+            if k % 3 == 0:
+                run.send(src, pool.fresh(), 123)
+            else:
+                run.gap()
+            if k % 10 == 0:
+                run.read(REG_EPOCH)
+            else:
+                run.ring_idle()
+        run.drain()
+        run.read(REG_EPOCH)
+        run.drain()
+        run.advance(30)
+        run.send(src, pool.fresh(), 123)
+        run.drain()
+        run.read(REG_EPOCH)
+        run.read(REG_EPOCH_LENGTH)
+    set_epoch_length(run, 1000)
+    run.drain()
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
+# registers
+# ============================================================================
+def registers(run):
+    run.power_up()
+    for address in REGISTERS + UNKNOWN:
+        run.read(address)
+    run.drain()
+
+    # read-write registers
+    patterns = ((REG_CONTROL, 0xFFFFFFFFFFFFFFFB), (REG_CONTROL, 0), (REG_CONTROL, 0x2),
+                (REG_CONTROL, 0x1), (REG_THRESHOLD, 0xFFFFFFFFFFFF1234), (REG_THRESHOLD, 0xEDCB),
+                (REG_EPOCH_LENGTH, 0xFFFFFFFFFFFFFFFF), (REG_EPOCH_LENGTH, 0x5A5A5A5AA5A5A5A5),
+                (REG_WATCH_ADDR, MASK64), (REG_WATCH_ADDR, 0x2A),
+                (REG_WATCH_TAG_HI, 0xFFFFFFFFFFFFFFFF), (REG_WATCH_TAG_HI, 0x0123456789ABCDEF),
+                (REG_WATCH_TAG_LO, 0xAAAAAAAAAAAAAAAA), (REG_WATCH_TAG_LO, 0x5555555555555555),
+                (REG_WATCH_STATE, 0xFFFFFFFFFFFFFFFF), (REG_WATCH_STATE, 0x7EDCBA9876543210),
+                (REG_WATCH_CMD, 0), (REG_WATCH_CMD, 3))
+    for address, value in patterns:
+        if address in (REG_CONTROL, REG_EPOCH_LENGTH):
+            run.write_clear_of_ticks(address, value)
+        else:
+            run.write(address, value)
+        run.read(address)
+    run.read(REG_STATUS)
+
+    # seed shadows
+    for unit in range(DEPTH):
+        run.write(REG_SEED_PAIR + unit, 0xFFFFFFFFFFFFFFFF ^ (unit << 8))
+        run.write(REG_SEED_SOURCE + unit, 0x0000000000000001 << (unit * 16 + 3))
+    for address in REGISTERS:
+        run.read(address)
+    run.drain()
+
+    # read-only registers and unknown addresses ignore writes
+    for address in (REG_ID, REG_EPOCH, REG_STATUS) + COUNTERS + UNKNOWN:
+        run.write(address, 0xFFFFFFFFFFFFFFFF)
+    for address in REGISTERS + UNKNOWN:
+        run.read(address)
+    run.drain()
+
+    # shadows load at the next mark only
+    run.write(REG_CONTROL, 3)
+    run.write(REG_THRESHOLD, 2)
+    run.epoch_length(1000)
+    run.drain()
+    pool = HostPool(70000)
+    probe = pool.fresh()
+    run.send(probe, pool.fresh(), 2049)
+    run.send(probe, pool.fresh(), 2049)
+    run.drain()
+    run.read(REG_STATUS)
+    run.new_epoch()
+    run.drain()
+    run.send(probe, pool.fresh(), 2049)
+    run.send(probe, pool.fresh(), 2049)
+    run.drain()
+    for address in REGISTERS:
+        run.read(address)
+    drain_reports(run)
+    run.drain()
+
+    # reset values again after a core reset
+    run.core_rst_n = 0
+    run.advance(6)
+    run.core_rst_n = 1
+    run.advance(4)
+    for address in REGISTERS:
+        run.read(address)
+    run.drain()
+
+
+# ============================================================================
+# Main
+# ============================================================================
+SCENARIOS = (('workload', workload), ('hazards', hazards), ('epoch', epoch), ('seeds', seeds),
+             ('ring', ring), ('core_reset', core_reset), ('ts_reset', ts_reset),
+             ('reports', reports), ('limits', limits), ('registers', registers))
+
+
+def main(selected):
+    os.makedirs(CASES, exist_ok=True)
+    total = 0
+    for index, (name, scenario) in enumerate(SCENARIOS):
+        if selected and name not in selected:
+            continue
+        started = time.time()
+        run = Run(name, seed=index + 1)
+        scenario(run)
+        run.write_files(CASES)
+        total += run.now
+        model = run.model
+        print('%-11s %7d cycles  %6d descriptors  %5.1f s  final PROMOTE %d REFUSED %d DROP %d'
+              % (name, run.now, run.accepted, time.time() - started, model.promote_count,
+                 model.refused_count, model.drop_count))
+    print('total       %7d cycles' % total)
+    if total > CYCLE_CAP:
+        raise SystemExit('total cycles over %d' % CYCLE_CAP)
+
+
+if __name__ == '__main__':
+    main(sys.argv[1:])
