@@ -479,8 +479,10 @@ hash stage A                 fan-out of the descriptor, seed mix, S-box, fold   
 minimum of D                 four rows across the die, two compare levels            500 ps
 ===========================  ======================================================  ========
 
-At SS the mean clock insertion delay at the flops and macro clock pins is at
-least 330 ps, and no such pin is reached later than 350 ps. The cap comes from the top-level tree, which is balanced
+At SS the mean insertion delay of ``core_clk`` at the flops and macro clock
+pins is at least 330 ps, and no clock pin of either clock is reached later
+than 350 ps. The ``ts_clk`` registers trade no data with other blocks, so
+their tree has only the cap. The cap comes from the top-level tree, which is balanced
 to 350 ps at every ingress block because the parser and traffic manager trade
 data with this block flop to flop. The lower bound keeps the port budgets,
 which count from the mean arrival, true at the chip: a tree of 250 ps would
