@@ -156,7 +156,9 @@ this order:
 4. else a word of zeros.
 
 A forwarded filter or sketch word counts as valid. A forwarded watch entry
-carries the valid state that was written with it. The design never uses the
+carries the valid state that was written with it, so a ring write that clears
+an entry shows its tag and state with the valid bit clear while it is
+forwarded, and zeros once it is not. The design never uses the
 data of a macro read made at the edge of a write to the same address, and the
 macro model returns a scrambled word in that case so that the bench sees any
 such use. The path from the capture register through the forwarding and the
@@ -214,7 +216,8 @@ a_m+2 and a_m+3. Both writes are dropped: neither the macro nor the valid flop
 is written, and neither enters the forwarding. The sketch rows do the same at
 a_m+4 and drop the writes at a_m+4 and a_m+5. Every descriptor therefore sees
 exactly the tables of its own epoch. The verdicts of the older descriptors
-stand.
+stand. An older descriptor that reads after a dropped write does not see it,
+so two descriptors of one pair right before a mark can both be new.
 
 The epoch count is the number of marked descriptors that have reached edge
 a+7 since the core reset. It advances at edge a_m+7 and is read as ``EPOCH``.
