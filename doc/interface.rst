@@ -180,8 +180,8 @@ The flit that follows a flit with the last flag, or a cycle with
 flit is cut. Its flits are forwarded as they come, but it is not acted on: a
 write is not applied and a record is not taken from the head.
 
-While the core domain is in reset the node forwards nothing and
-``ring_out_valid`` is low. After the reset it forwards and decodes nothing
+The node forwards nothing while the core domain is in reset, and
+``ring_out_valid`` is low from the first reset edge, edge n+3 of section 7.1. After the reset it forwards and decodes nothing
 until it samples a flit with the last flag or a cycle with valid low. The next
 flit is then a header. A busy ring that carries packets back to back therefore
 rejoins the block at the next packet boundary. Only flits sampled at ordinary

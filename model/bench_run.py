@@ -51,6 +51,7 @@ class Run:
         self.expected = []
         self.core_rst_n = 0
         self.ts_rst_n = 0
+        self.scan_mode = 0
         self.descriptors = deque()
         self.flits = deque()
         self.window = (0, 0)
@@ -71,7 +72,10 @@ class Run:
     # ------------------------------------------------------------------------
     def cycle(self):
         n = self.now
-        out = self.model.outputs
+        if n == 0:
+            out = self.model.observe(self.first.scan_mode, self.first.core_rst_n)
+        else:
+            out = self.model.observe(self.scan_mode, self.core_rst_n)
         descriptor = None
         if self.descriptors:
             head = self.descriptors[0]
@@ -85,10 +89,11 @@ class Run:
         flit = self.flits.popleft() if self.flits else None
         if n == 0:
             stimulus = self.first
-            if descriptor is not None or flit is not None or self.core_rst_n or self.ts_rst_n:
+            if (descriptor is not None or flit is not None or self.core_rst_n or self.ts_rst_n
+                    or self.scan_mode):
                 raise AssertionError('cycle 0 must hold both resets with no traffic')
         else:
-            stimulus = Stimulus(self.core_rst_n, self.ts_rst_n)
+            stimulus = Stimulus(self.core_rst_n, self.ts_rst_n, scan_mode=self.scan_mode)
             if descriptor is not None:
                 stimulus.desc_valid = 1
                 stimulus.src, stimulus.dst, stimulus.dport, stimulus.tag = descriptor
@@ -224,7 +229,8 @@ class Run:
 # ============================================================================
 def stimulus_fields(stimulus):
     flags = (stimulus.core_rst_n | (stimulus.ts_rst_n << 1) | (stimulus.desc_valid << 2)
-             | (stimulus.ring_valid << 3) | ((stimulus.ring_last if stimulus.ring_valid else 0) << 4))
+             | (stimulus.ring_valid << 3) | ((stimulus.ring_last if stimulus.ring_valid else 0) << 4)
+             | (stimulus.scan_mode << 6))
     if stimulus.desc_valid:
         desc = (stimulus.src, stimulus.dport, stimulus.tag)
         dst = stimulus.dst

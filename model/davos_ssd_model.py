@@ -52,14 +52,17 @@ HELD_RECORDS    = 21
 SCRAMBLED = object()
 
 
+# scan_mode is driven by the bench from stimulus flag bit 366 (scan_en stays
+# 0). In scan mode each reset pin acts without its synchronizer.
 class Stimulus:
     __slots__ = ('core_rst_n', 'ts_rst_n', 'desc_valid', 'src', 'dst', 'dport', 'tag',
-                 'ring_valid', 'ring_last', 'ring_data')
+                 'ring_valid', 'ring_last', 'ring_data', 'scan_mode')
 
     def __init__(self, core_rst_n=1, ts_rst_n=1, desc_valid=0, src=0, dst=0, dport=0, tag=0,
-                 ring_valid=0, ring_last=0, ring_data=0):
+                 ring_valid=0, ring_last=0, ring_data=0, scan_mode=0):
         self.core_rst_n = core_rst_n
         self.ts_rst_n = ts_rst_n
+        self.scan_mode = scan_mode
         self.desc_valid = desc_valid
         self.src = src
         self.dst = dst
@@ -197,6 +200,7 @@ class Block:
         self.cycle = -1
         self.hazards = []
         self.events = []
+        self.promotions = []
         self.trace = False
 
         self.ts_sync = [0, 0]
@@ -205,6 +209,8 @@ class Block:
         self.tick_previous = 0
         self.reset_sync = [0, 0]
         self.previous_stimulus = None
+        self.core_scan_mode = 0
+        self.ts_scan_mode = 0
 
         self.filter = [ReadModifyWrite(128) for _ in range(depth)]
         self.sketch = [ReadModifyWrite(128) for _ in range(depth)]
@@ -213,6 +219,7 @@ class Block:
 
         self.reset_core()
         self.update_outputs()
+        self.observe(0, 0)
 
     # ------------------------------------------------------------------------
     # Core reset state
@@ -358,6 +365,7 @@ class Block:
     # Clocks
     # ------------------------------------------------------------------------
     def step(self, stimulus):
+        self.observe(stimulus.scan_mode, stimulus.core_rst_n)
         cycle = self.cycle
         if cycle >= 0:
             base = (4 * cycle) // 27
@@ -367,20 +375,26 @@ class Block:
                     # at 200 ps, so it still sees the previous cycle's level.
                     if (27 * k) % 4 == 0 and self.previous_stimulus is not None:
                         level = self.previous_stimulus.ts_rst_n
+                        scan_mode = self.previous_stimulus.scan_mode
                     else:
                         level = stimulus.ts_rst_n
-                    self.ts_edge(level)
+                        scan_mode = stimulus.scan_mode
+                    self.ts_edge(level, scan_mode)
         self.core_edge(stimulus)
         self.previous_stimulus = stimulus
 
-    def ts_edge(self, level):
-        toggle = 0 if self.ts_sync[1] == 0 else self.toggle ^ 1
+    def ts_edge(self, level, scan_mode):
+        if scan_mode != self.ts_scan_mode and (level == 0) != (self.ts_sync[1] == 0):
+            self.hazard(self.cycle, 'scan_mode changes while the ts reset pin and synchronizer differ')
+        self.ts_scan_mode = scan_mode
+        in_reset = (level == 0) if scan_mode else (self.ts_sync[1] == 0)
+        toggle = 0 if in_reset else self.toggle ^ 1
         self.ts_sync = [level, self.ts_sync[0]]
         self.toggle = toggle
 
     def core_edge(self, stimulus):
         edge = self.cycle + 1
-        in_reset = self.reset_sync[1] == 0
+        in_reset = self.core_in_reset(stimulus.scan_mode, stimulus.core_rst_n)
         tick = self.tick_sync[1] ^ self.tick_previous
         self.tick_previous = self.tick_sync[1]
         self.tick_sync = [self.toggle, self.tick_sync[0]]
@@ -392,28 +406,42 @@ class Block:
         self.cycle = edge
         self.update_outputs()
 
-    def in_reset(self):
+    # In scan mode the pin drives the core reset directly, so a low pin holds
+    # the domain in reset in the same cycle.
+    def core_in_reset(self, scan_mode, core_rst_n):
+        if scan_mode:
+            return core_rst_n == 0
         return self.reset_sync[1] == 0
 
-    # desc_ready and the ring outputs are gated by the synchronized reset in
-    # the first cycle of a reset, before the registers take their reset values.
     def update_outputs(self):
-        in_reset = self.in_reset()
-        ready = 0 if in_reset else 1
         command = self.command
-        if (command is not None and command.kind == 'read' and command.served is None
-                and self.cycle == command.edge + 16):
-            ready = 0
+        self.read_slot_taken = (command is not None and command.kind == 'read'
+                                and command.served is None and self.cycle == command.edge + 16)
+        self.observed = None
+
+    # desc_ready is gated by the reset of the cycle, the synchronized one in
+    # functional mode and the pin in scan mode. The verdict and ring outputs
+    # are registers, so the first cycle in reset still shows what its edge
+    # presented, and they clear at the next edge.
+    def observe(self, scan_mode, core_rst_n):
+        if self.observed == (scan_mode, core_rst_n):
+            return self.outputs
+        if self.observed is None and scan_mode != self.core_scan_mode:
+            if (core_rst_n == 0) != (self.reset_sync[1] == 0):
+                self.hazard(self.cycle, 'scan_mode changes while the core reset pin and synchronizer differ')
+        self.core_scan_mode = scan_mode
+        self.observed = (scan_mode, core_rst_n)
+        in_reset = self.core_in_reset(scan_mode, core_rst_n)
+        ready = 0 if (in_reset or self.read_slot_taken) else 1
         verdict = self.verdict_register
-        if in_reset and verdict is not None:
-            self.hazard(self.cycle, 'verdict presented in a cycle in reset')
-        ring = None if in_reset else self.node_out
+        ring = self.node_out
         self.outputs = Outputs(ready,
                                0 if verdict is None else 1,
                                0 if verdict is None else verdict,
                                0 if ring is None else 1,
                                0 if ring is None else ring[0],
                                0 if ring is None else ring[1])
+        return self.outputs
 
     # ------------------------------------------------------------------------
     # Ordinary core edge
@@ -534,6 +562,7 @@ class Block:
                 watch_write = (d8.slot, (d8.src, state_word), True)
                 if self.report_enable:
                     record = ((d8.slot << 58) | state_word, d8.src >> 64, d8.src & MASK64)
+                self.promotions.append((edge, d8.slot, d8.src, tuple(d8.counters)))
                 self.note(edge, 'promote slot %d' % d8.slot)
             elif eligible:
                 refused = 1

@@ -10,8 +10,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bench_run import Run, header, ipv4_mapped
-from address_search import (HostPool, host4, host6, slot_of, destinations_sharing_filter_word,
-                            destinations_sharing_filter_bit)
+from address_search import (HostPool, host4, host6, random_host, slot_of, SourceIndex, PairIndex,
+                            destinations_sharing_filter_word, destinations_sharing_filter_bit)
 from hash_unit import MASK64
 from davos_ssd_model import (
     REG_ID, REG_CONTROL, REG_THRESHOLD, REG_EPOCH_LENGTH, REG_EPOCH, REG_STATUS,
@@ -21,7 +21,8 @@ from davos_ssd_model import (
 
 ROOT       = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES      = os.path.join(ROOT, 'tests', 'cases')
-CYCLE_CAP  = 150000
+CYCLE_CAP  = 80000
+MASK128    = (1 << 128) - 1
 
 COUNTERS = (REG_DESC_COUNT, REG_NEW_PAIR_COUNT, REG_PROMOTE_COUNT, REG_REFUSED_COUNT,
             REG_DROP_COUNT)
@@ -121,6 +122,234 @@ def align_ring_and_descriptors(run):
 
 
 # ============================================================================
+# Watch table read-back
+# ============================================================================
+def read_watch_table(run):
+    run.drain()
+    for slot in range(64):
+        table_read(run, slot)
+    run.drain()
+
+
+def clear_slot(run, slot):
+    table_write(run, slot, 0, 0)
+    wait_for_table(run)
+
+
+def entry_count(model, slot, src):
+    tag, state = model.watch.macro[slot] if model.watch.macro[slot] is not None else (None, 0)
+    if not model.watch.valid[slot] or tag != src:
+        return None
+    return (state >> 32) & 0xFFFF
+
+
+# ============================================================================
+# Collision constructions
+# ============================================================================
+def verdict_of(run, start, tag):
+    for _, out in run.expected[start:]:
+        if out.verdict_valid and out.verdict_data & 0xFFFF == tag:
+            return out.verdict_data
+    raise AssertionError('%s: no verdict with tag %04x after cycle %d' % (run.name, tag, start))
+
+
+def check_new(run, start, tags, new):
+    run.drain()
+    for tag in tags:
+        if (verdict_of(run, start, tag) >> 23) != new:
+            raise AssertionError('%s: pair with tag %04x does not test as %s'
+                                 % (run.name, tag, 'new' if new else 'seen'))
+
+
+def false_positives(run, pairs, banks, gaps):
+    # Every bit of the pair is set by a partner that meets it in one bank
+    # alone. The partner of the bank under test goes last, gap cycles ahead.
+    # Its bit in that bank is one that a scrambled read would invert.
+    start = run.now
+    tags = []
+    sent = []
+    for bank in banks:
+        for gap in gaps:
+            pair, partners = pairs.false_positive(scrambled_bank=bank)
+            for b in range(DEPTH):
+                if b != bank:
+                    run.send(*partners[b])
+                    sent.append(partners[b])
+            run.send(*partners[bank])
+            run.gap(gap)
+            tags.append(run.next_tag())
+            run.send(*pair, tag=tags[-1])
+            run.gap(2)
+            sent += [partners[bank], pair]
+    check_new(run, start, tags, 0)
+
+    # every pair again, to show any filter word that a write corrupted
+    start = run.now
+    tags = []
+    for k, pair in enumerate(reversed(sent)):
+        tags.append(run.next_tag())
+        run.send(*pair, tag=tags[-1])
+        run.gap(k % 2)
+    check_new(run, start, tags, 0)
+
+
+def send_until_promoted(run, src, slot, dport, gaps, tag=None, limit=20000, base=None):
+    # An entry left in the slot by another source could refuse the
+    # promotion, so it is cleared first.
+    if run.model.watch.valid[slot]:
+        clear_slot(run, slot)
+
+    # One pair at a time, so that the burst stops a few pairs after the
+    # promotion. Destinations count up to keep the case files short.
+    if base is None:
+        base = random_host(src & 0xFFFFFFFF) & ~0xFFFFFFFF
+    for k in range(limit):
+        if entry_count(run.model, slot, src) is not None:
+            return k
+        run.send(src, base + run.now, dport, tag)
+        if gaps[k % len(gaps)]:
+            run.gap(gaps[k % len(gaps)])
+        run.drain_descriptors()
+    raise AssertionError('%s: source not promoted after %d pairs' % (run.name, limit))
+
+
+def inflate(run, partners, row, pool, dport):
+    # The partner in the row under test adds 1 to the target's counter there,
+    # the others 2, so that the minimum comes from that row.
+    for r in range(DEPTH):
+        for _ in range(1 if r == row else 2):
+            run.send(partners[r], pool.fresh(), dport)
+
+
+def check_row_minimum(run, src, row):
+    counters = [entry for entry in run.model.promotions if entry[2] == src][-1][3]
+    others = [counters[r] for r in range(DEPTH) if r != row]
+    if counters[row] >= min(others):
+        raise AssertionError('%s: minimum %s not from row %d alone' % (run.name, counters, row))
+    return counters[row]
+
+
+def row_minimum(run, sources, row, lane, threshold, gaps, pool, dport, follow_ups=2, lanes=None,
+                tag=None):
+    lanes = dict(lanes or {})
+    lanes[row] = lane
+    target, partners = sources.target(lanes)
+    slot = sources.slots[target]
+    run.write(REG_THRESHOLD, threshold)
+    run.drain_ring()
+    inflate(run, partners, row, pool, dport)
+    run.drain_descriptors()
+    send_until_promoted(run, target, slot, dport, gaps, tag)
+    run.drain()
+    counts = [check_row_minimum(run, target, row)]
+    if counts[0] != max(threshold, 2):
+        raise AssertionError('%s: row %d target promoted at %s, not %d'
+                             % (run.name, row, counts[0], max(threshold, 2)))
+
+    # Clearing the entry lets the next new pair promote again, which shows
+    # the counter at later values too.
+    for _ in range(follow_ups):
+        clear_slot(run, slot)
+        send_until_promoted(run, target, slot, dport, gaps, tag)
+        run.drain()
+        counts.append(check_row_minimum(run, target, row))
+    drain_reports(run)
+    return counts
+
+
+def epoch_crossing(run, pairs, sources, pool, last_row, threshold, dport, late=0):
+    # Old epoch: each sketch target counts a little and the partner of each
+    # filter bank sets its bit. The last old pair is both the last sketch
+    # write of row last_row and the old partner in bank last_row. It lands
+    # well ahead of the mark, or with late at 1 or 2 it is accepted that many
+    # edges ahead of the mark, so that its writes must be dropped. A bank or
+    # row that fails to clear at the change, or keeps such a write, then
+    # shows in the new epoch. The sources of the filter pairs stay off the
+    # counters of the sketch targets.
+    pairs.new_epoch()
+    sources.new_epoch()
+    filler = pairs.fresh()
+    sources.reserve(filler[0])
+    targets = []
+    for row in range(DEPTH):
+        target, partners = sources.target()
+        targets.append((row, target, partners))
+    last_target = targets[last_row][1]
+    for _ in range(40):
+        last_pair = (last_target, pool.fresh(), dport)
+        position = pairs.position_of(last_pair, last_row)
+        try:
+            last_filter = pairs.false_positive(banks=[b for b in range(DEPTH) if b != last_row],
+                                               match=(last_row, position),
+                                               source_free=sources.counters_free)
+            break
+        except AssertionError:
+            continue
+    else:
+        raise AssertionError('%s: no pair meets the last old pair' % run.name)
+    filters = []
+    for bank in range(DEPTH):
+        if bank == last_row:
+            filters.append((bank,) + last_filter)
+        else:
+            filters.append((bank,) + pairs.false_positive(source_free=sources.counters_free))
+
+    run.write(REG_THRESHOLD, threshold)
+    run.drain_ring()
+    for row, target, _ in targets:
+        for _ in range(threshold - 3 if row != last_row else threshold - 4):
+            run.send(target, pool.fresh(), dport)
+    for bank, pair, partners in filters:
+        if bank != last_row:
+            run.send(*partners[bank])
+    if not late:
+        run.send(*last_pair)
+        run.drain()
+
+    # New epoch: the other partners, then the pairs and the sketch targets.
+    # A NEW_EPOCH write whose header arrives in cycle h changes the epoch at
+    # edge h + 3, and the descriptor accepted at h + 4 carries the mark.
+    pairs.new_epoch()
+    align_ring_and_descriptors(run)
+    while run.ring_start() + 3 in run.ticks:
+        run.ring_idle()
+    marked_edge = run.ring_start() + 4
+    run.new_epoch()
+    if late:
+        run.gap(marked_edge - 1 - late - run.now)
+        run.send(*last_pair)
+        if late == 2:
+            run.send(*pairs.fresh())
+    else:
+        run.gap(marked_edge - 1 - run.now)
+    start = run.now
+    run.model.trace = True
+    run.send(*filler)
+    tags = []
+    for gap, (bank, pair, partners) in enumerate(filters):
+        for b in range(DEPTH):
+            if b != bank:
+                run.send(*partners[b])
+        run.gap(gap)
+        tags.append(run.next_tag())
+        run.send(*pair, tag=tags[-1])
+    check_new(run, start, tags, 1)
+    run.model.trace = False
+    if (marked_edge, 'marked descriptor') not in run.model.events:
+        raise AssertionError('%s: mark not at edge %d' % (run.name, marked_edge))
+    for row, target, partners in targets:
+        inflate(run, partners, row, pool, dport)
+        run.drain_descriptors()
+        slot = sources.slots[target]
+        send_until_promoted(run, target, slot, dport, (0, 1, 2))
+        run.drain()
+        if check_row_minimum(run, target, row) != threshold:
+            raise AssertionError('%s: row %d target promoted at %s after the change'
+                                 % (run.name, row, entry_count(run.model, slot, target)))
+    drain_reports(run)
+
+
+# ============================================================================
 # workload
 # ============================================================================
 def workload(run):
@@ -147,9 +376,9 @@ def workload(run):
     # host scans of 10.i.0.0/16 on one port, port scans of one server
     scanners = []
     for i in range(7):
-        scanners.append(('hosts', host6(0x500000 + i, prefix=0x20010DB7), [i, 0]))
+        scanners.append(('hosts', random_host(0x500000 + i), [i, 0]))
     for i in range(3):
-        scanners.append(('ports', host4(0x700000 + i, first=100), [servers[i], 0]))
+        scanners.append(('ports', random_host(0x700000 + i), [servers[i], 0]))
 
     def scan_target(kind, state):
         state[1] += 1
@@ -184,7 +413,7 @@ def workload(run):
     run.drain()
     drain_reports(run)
     read_counters(run)
-    run.drain()
+    read_watch_table(run)
 
 
 # ============================================================================
@@ -205,12 +434,14 @@ def hazards(run):
             run.gap(gap)
     run.gap(4)
 
-    # one source crossing the threshold, then the descriptors behind its promotion
+    # one source crossing the threshold, then the descriptors behind its
+    # promotion, for a source and its complement so that every tag bit is set
     for gap in range(4):
         src = pool.fresh()
-        for _ in range(8):
-            run.send(src, pool.fresh(), 80)
-            run.gap(gap)
+        for source in (src, ~src & MASK128):
+            for _ in range(8):
+                run.send(source, pool.fresh(), 80)
+                run.gap(gap)
     run.gap(4)
 
     # sources sharing a sketch word, with and without sharing the counter
@@ -261,9 +492,19 @@ def hazards(run):
     for bank in range(DEPTH):
         for gap in range(4):
             src = pool.fresh()
-            for dst in destinations_sharing_filter_word(src, 53, bank, 4, start=100 * bank + 1000 * gap):
+            sharing = destinations_sharing_filter_word(src, 53, bank, 4, start=100 * bank + 1000 * gap)
+            for dst in sharing:
                 run.send(src, dst, 53)
                 run.gap(gap)
+
+            # The word still holds every bit after idle cycles. The re-sent
+            # pairs, one cycle apart, read the word at the edge at which the
+            # one ahead would write it, were it to write a word it left as is.
+            run.gap(5)
+            for dst in sharing:
+                run.send(src, dst, 53)
+                run.gap(1)
+
             one, other = destinations_sharing_filter_bit(src, 53, bank, start=7000 + 100 * gap)
             run.send(src, one, 53)
             run.gap(gap)
@@ -278,7 +519,20 @@ def hazards(run):
         table_read(run, slot)
     drain_reports(run)
     read_counters(run)
+
+    # Bloom false positives in every bank, and the sketch minimum from every
+    # row, under the reset seeds
+    run.new_epoch()
     run.drain()
+    pairs = PairIndex(1 << 40, 24576)
+    false_positives(run, pairs, range(DEPTH), (0, 1, 2, 3, 2))
+    run.new_epoch()
+    run.drain()
+    sources = SourceIndex(1 << 41, 8192)
+    for row in range(DEPTH):
+        row_minimum(run, sources, row, (row + 1) % 4, 4 + row, (0, 1, 2), pool, 5354, follow_ups=1)
+    read_counters(run)
+    read_watch_table(run)
 
 
 # ============================================================================
@@ -374,7 +628,14 @@ def epoch(run):
     run.read(REG_EPOCH)
     read_counters(run)
     drain_reports(run)
-    run.drain()
+
+    # collisions across epoch changes, each row and bank in turn last
+    pairs = PairIndex(1 << 40, 24576)
+    sources = SourceIndex(1 << 41, 8192)
+    for last_row in range(DEPTH):
+        epoch_crossing(run, pairs, sources, pool, last_row, 6, 6364, late=(0, 2, 1, 0)[last_row])
+    read_counters(run)
+    read_watch_table(run)
 
 
 # ============================================================================
@@ -382,6 +643,10 @@ def epoch(run):
 # ============================================================================
 NEW_PAIR_SEEDS   = (0x0123456789ABCDEF, 0xF0E1D2C3B4A59687, 0x5555AAAA3333CCCC, 0x0F1E2D3C4B5A6978)
 NEW_SOURCE_SEEDS = (0x8BADF00DDEADBEEF, 0x1357924680ACE0BD, 0xA5A5A5A55A5A5A5A, 0x7FFFFFFF00000001)
+
+# hexadecimal digits of pi
+LOADED_PAIR_SEEDS   = (0x243F6A8885A308D3, 0x13198A2E03707344, 0xA4093822299F31D0, 0x082EFA98EC4E6C89)
+LOADED_SOURCE_SEEDS = (0x452821E638D01377, 0xBE5466CF34E90C6C, 0xC0AC29B7C97C50DD, 0x3F84D5B5B5470917)
 
 
 def write_seeds(run, pair_seeds, source_seeds):
@@ -402,18 +667,26 @@ def seeds(run):
     new_slot = slot_of(source, NEW_SOURCE_SEEDS)
     if old_slot == new_slot:
         raise AssertionError('seeds: source keeps its slot under the new seeds')
-    for _ in range(3):
-        run.send(source, pool.fresh(), 3389)
+    first_pairs = [(source, pool.fresh(), 3389) for _ in range(3)]
+    for pair in first_pairs:
+        run.send(*pair)
     run.drain()
     drain_reports(run)
     table_read(run, old_slot)
 
-    # new seeds stay in the shadows until a mark
+    # New seeds stay in the shadows until a mark, so the pairs seen before
+    # still test as seen.
     write_seeds(run, NEW_PAIR_SEEDS, NEW_SOURCE_SEEDS)
     run.read(REG_STATUS)
     run.read(REG_SEED_SOURCE)
     run.read(REG_SEED_PAIR + 3)
     run.drain()
+    start = run.now
+    tags = []
+    for pair in first_pairs:
+        tags.append(run.next_tag())
+        run.send(*pair, tag=tags[-1])
+    check_new(run, start, tags, 0)
     run.send(source, pool.fresh(), 3389)
     run.drain()
 
@@ -495,7 +768,26 @@ def seeds(run):
     run.read(REG_STATUS)
     read_counters(run)
     drain_reports(run)
+
+    # collisions under loaded seeds, within an epoch and across a change
+    write_seeds(run, LOADED_PAIR_SEEDS, LOADED_SOURCE_SEEDS)
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(pool.fresh(), pool.fresh(), 3389)
     run.drain()
+    if run.model.seed_active != list(LOADED_PAIR_SEEDS + LOADED_SOURCE_SEEDS):
+        raise AssertionError('seeds: loaded seeds not active')
+    pairs = PairIndex(1 << 40, 24576, seeds=LOADED_PAIR_SEEDS)
+    sources = SourceIndex(1 << 41, 8192, seeds=LOADED_SOURCE_SEEDS)
+    false_positives(run, pairs, range(DEPTH), (0, 2))
+    run.new_epoch()
+    run.drain()
+    for row in range(DEPTH):
+        row_minimum(run, sources, row, (row + 2) % 4, 3 + row, (0, 1), pool, 7374, follow_ups=1)
+    epoch_crossing(run, pairs, sources, pool, 1, 6, 7374)
+    epoch_crossing(run, pairs, sources, pool, 2, 5, 7374, late=2)
+    read_counters(run)
+    read_watch_table(run)
 
 
 # ============================================================================
@@ -592,6 +884,11 @@ def ring(run):
             run.write(REG_WATCH_ADDR, 6)
             run.read(REG_WATCH_ADDR)
             run.read(REG_STATUS)
+        if k == 2:
+            # headers that carry the last flag get done and no retry, busy or not
+            for kind, address in ((TYPE_WRITE, REG_WATCH_CMD), (TYPE_READ, REG_WATCH_STATE),
+                                  (TYPE_READ, REG_WATCH_TAG_HI), (TYPE_READ, REG_WATCH_TAG_LO)):
+                run.packet([(1, header(kind, address, 0, reserved=run.next_serial()))])
         run.ring_idle(26)
         read_table_data(run)
     run.until(lambda: run.now >= start + 300)
@@ -635,18 +932,47 @@ def ring(run):
     table_read(run, slot_of(evicted))
     drain_reports(run)
 
-    # ring read served one edge ahead of a promotion into its slot
-    target = pool.fresh()
-    for _ in range(2):
-        run.send(target, pool.fresh(), 1435)
-    run.drain()
-    run.write(REG_WATCH_ADDR, slot_of(target))
+    # Ring reads served at the edge of a promotion into their slot and one
+    # edge ahead of it, for a source and its complement, so that every tag
+    # bit passes through both forwarding entries.
+    run.model.trace = True
+    seen = set()
+    src = pool.fresh()
+    for idle in (3, 4, 5):
+        for target in (src, ~src & MASK128):
+            for _ in range(2):
+                run.send(target, pool.fresh(), 1435)
+            run.drain()
+            clear_slot(run, slot_of(target))
+            run.write(REG_WATCH_ADDR, slot_of(target))
+            align_ring_and_descriptors(run)
+            run.send(target, pool.fresh(), 1435)
+            run.ring_idle(idle)
+            run.write(REG_WATCH_CMD, 1)
+            wait_for_table(run)
+            read_table_data(run)
+            drain_reports(run)
+            served = [edge for edge, text in run.model.events if text.startswith('ring table read')][-1]
+            promoted = [edge for edge, text in run.model.events if text.startswith('promote')][-1]
+            seen.add(promoted - served)
+            run.new_epoch()
+            run.drain()
+    run.model.trace = False
+    if not {0, 1} <= seen:
+        raise AssertionError('ring: table reads not served at and ahead of a promotion: %s' % seen)
+
+    # A ring write of a source into another slot gives that source no hit,
+    # also while the write is forwarded to its descriptors.
+    run.write(REG_THRESHOLD, 0xFFFF)
+    src = pool.fresh()
+    table_write(run, (slot_of(src) + 1) % 64, src, (1 << 63) | (5 << 32), command=False)
     align_ring_and_descriptors(run)
-    run.send(target, pool.fresh(), 1435)
+    for _ in range(16):
+        run.send(src, pool.fresh(), 1436)
     run.ring_idle(4)
-    run.write(REG_WATCH_CMD, 1)
-    wait_for_table(run)
-    read_table_data(run)
+    run.write(REG_WATCH_CMD, 2)
+    run.drain()
+    run.write(REG_THRESHOLD, 3)
     drain_reports(run)
 
     run.write(REG_THRESHOLD, 5)
@@ -720,7 +1046,7 @@ def core_reset(run):
             run.core_rst_n = 0
         if run.now == release_at:
             run.core_rst_n = 1
-        if not run.descriptors and run.now != reset_at - 8:
+        if not run.descriptors:
             run.send(*traffic())
         run.cycle()
     run.drain_descriptors()
@@ -784,6 +1110,55 @@ def core_reset(run):
     read_counters(run)
     run.drain()
 
+    # Scan mode: the pin resets the core in the cycle in which it is low,
+    # without the synchronizer. A packet sent during the reset is lost.
+    run.write(REG_THRESHOLD, 3)
+    run.drain()
+    run.scan_mode = 1
+    for hold in (4, 6):
+        reset_at = run.now + 40
+        release_at = reset_at + hold
+        while run.now < release_at + 40:
+            if run.now == reset_at - 24:
+                run.read(REG_DESC_COUNT)
+                run.read(REG_THRESHOLD)
+            if run.now == reset_at:
+                run.core_rst_n = 0
+                run.read(REG_ID)
+            if run.now == release_at:
+                run.core_rst_n = 1
+            if run.now == release_at + 1:
+                run.write(REG_THRESHOLD, 2)
+                run.read(REG_THRESHOLD)
+                run.read(REG_DESC_COUNT)
+                read_counters(run)
+            if not run.descriptors:
+                run.send(*traffic())
+            run.cycle()
+        run.drain_descriptors()
+        run.drain()
+        read_counters(run)
+        run.drain()
+
+    # back to functional mode, where the synchronizer delays the reset again
+    run.scan_mode = 0
+    reset_at = run.now + 30
+    release_at = reset_at + 4
+    while run.now < release_at + 30:
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        if run.now == release_at + 3:
+            run.read(REG_THRESHOLD)
+        if not run.descriptors and run.now != reset_at - 8:
+            run.send(*traffic())
+        run.cycle()
+    run.drain_descriptors()
+    run.drain()
+    read_counters(run)
+    run.drain()
+
 
 # ============================================================================
 # ts_reset
@@ -818,6 +1193,32 @@ def ts_reset(run):
     run.drain()
     read_counters(run)
     drain_reports(run)
+
+    # Scan mode: the ts pin clears the toggle at the next ts_clk edge and
+    # lets it run again from the first edge at which it is high.
+    run.scan_mode = 1
+    for hold, lead in ((30, 20), (33, 40)):
+        low_at = run.now + lead
+        high_at = low_at + hold
+        while run.now < high_at + 60:
+            if run.now == low_at:
+                run.ts_rst_n = 0
+            if run.now == high_at:
+                run.ts_rst_n = 1
+                run.read(REG_EPOCH)
+            if not run.descriptors:
+                run.send(*traffic())
+            if not run.flits and run.now % 7 == 0:
+                run.read(REG_EPOCH)
+            run.cycle()
+        run.drain_descriptors()
+    run.drain()
+    run.scan_mode = 0
+    for _ in range(8):
+        run.read(REG_EPOCH)
+        run.ring_idle(6)
+    run.drain()
+    read_counters(run)
     run.drain()
 
 
@@ -899,7 +1300,7 @@ def reports(run):
     run.drain()
     drain_reports(run)
     read_counters(run)
-    run.drain()
+    read_watch_table(run)
 
 
 # ============================================================================
@@ -931,14 +1332,55 @@ def limits(run):
         read_counters(run)
         drain_reports(run)
 
-    # one source over a saturating filter, THRESHOLD 65535 then an exact threshold
+    # Counter values through the minimum of each row and lane. Each target's
+    # other rows stand above the row under test, so that a counter bit of that
+    # row shows in the promotion count.
+    sources = SourceIndex(1 << 41, 16384)
+    run.new_epoch()
+    run.drain()
+    scans = ((0, 0), (1, 2), (2, 0), (3, 2))
+    short_thresholds = (1, 2, 3, 5, 8, 15, 17, 31, 33, 63, 64, 100)
+    short_gaps = ((0,), (0, 1, 2), (0, 0, 1), (1,), (2, 0), (0,))
+    short = [(row, lane) for row in range(DEPTH) for lane in range(DEPTH) if (row, lane) not in scans]
+    for k, (row, lane) in enumerate(short):
+        row_minimum(run, sources, row, lane, short_thresholds[k], short_gaps[k % len(short_gaps)],
+                    pool, 3000 + k)
+    read_counters(run)
+
+    # bursts with gaps through the carries into bits 8 and 9
+    for k, (row, lane, threshold, gaps) in enumerate(((3, 3, 255, (2,)), (2, 1, 511, (1,)))):
+        run.new_epoch()
+        run.drain()
+        sources.new_epoch()
+        row_minimum(run, sources, row, lane, threshold, gaps, pool, 3500 + k, tag=0x0B00 + k)
+
+    # Long scans, one source each in its own epoch. Their lanes differ in
+    # every row, so that the four scans take a counter of every row and lane
+    # past 8192.
+    for j, (row, lane) in enumerate(scans[:3]):
+        lanes = {r: (j + r) % 4 for r in range(DEPTH)}
+        run.new_epoch()
+        run.drain()
+        sources.new_epoch()
+        row_minimum(run, sources, row, lane, 8191, (0,), pool, 4000 + j, lanes=lanes, tag=0x0C00 + j)
+    read_counters(run)
+
+    # The last scan runs at THRESHOLD 65535, then at an exact threshold
+    # written in mid-stream, and on until the filter is full. The entry is
+    # cleared in mid-stream near a count of 15000, and the next new pair
+    # promotes again and shows the count.
     run.write(REG_THRESHOLD, 0xFFFF)
     run.new_epoch()
     run.drain()
-    scanner = pool.fresh()
+    sources.new_epoch()
+    row, lane = scans[3]
+    scanner, partners = sources.target({r: (3 + r) % 4 for r in range(DEPTH)})
+    slot = sources.slots[scanner]
+    inflate(run, partners, row, pool, 6000)
+    run.drain()
     base = host6(0x77777, prefix=0x20010DBF)
     first_part = 9000
-    total = 36000
+    total = 20000
     new_before = run.model.new_pair_count
     for k in range(first_part):
         run.send(scanner, base + k, 6000, tag=0x5A5A)
@@ -949,10 +1391,20 @@ def limits(run):
         raise AssertionError('limits: count %d already near the threshold' % count_now)
     run.read(REG_NEW_PAIR_COUNT)
     run.write(REG_THRESHOLD, target)
+    cleared = False
     for k in range(first_part, total):
         run.send(scanner, base + k, 6000, tag=0x5A5A)
+        if k % 250 == 0:
+            run.until(lambda: len(run.descriptors) < 40, limit=40000)
+            if not cleared and run.model.new_pair_count - new_before >= 15000:
+                table_write(run, slot, 0, 0)
+                cleared = True
     run.drain_descriptors()
     run.drain()
+    counts = [entry[3][row] for entry in run.model.promotions if entry[2] == scanner]
+    if counts[0] != target or len(counts) != 2 or counts[1] < 15000:
+        raise AssertionError('limits: scan promoted at %s' % counts)
+    check_row_minimum(run, scanner, row)
     read_counters(run)
     drain_reports(run)
 
@@ -981,7 +1433,7 @@ def limits(run):
     set_epoch_length(run, 1000)
     run.drain()
     read_counters(run)
-    run.drain()
+    read_watch_table(run)
 
 
 # ============================================================================
@@ -1018,8 +1470,16 @@ def registers(run):
         run.read(address)
     run.drain()
 
+    # Addresses one bit away from a register read as zero while every
+    # register holds a value other than its reset value.
+    neighbours = sorted(set(address ^ (1 << bit) for address in REGISTERS for bit in range(16))
+                        - set(REGISTERS))
+    for address in neighbours:
+        run.read(address)
+    run.drain()
+
     # read-only registers and unknown addresses ignore writes
-    for address in (REG_ID, REG_EPOCH, REG_STATUS) + COUNTERS + UNKNOWN:
+    for address in (REG_ID, REG_EPOCH, REG_STATUS) + COUNTERS + UNKNOWN + tuple(neighbours):
         run.write(address, 0xFFFFFFFFFFFFFFFF)
     for address in REGISTERS + UNKNOWN:
         run.read(address)

@@ -38,7 +38,7 @@ def stimuli(name):
             step = j if flags & 0x20 else 0
             cycles.append(Stimulus(flags & 1, (flags >> 1) & 1, (flags >> 2) & 1, src,
                                    (dst + step) & MASK128, dport, tag, (flags >> 3) & 1,
-                                   (flags >> 4) & 1, value & ((1 << 64) - 1)))
+                                   (flags >> 4) & 1, value & ((1 << 64) - 1), (flags >> 6) & 1))
     return cycles
 
 
@@ -69,7 +69,7 @@ class CaseFileTest(unittest.TestCase):
         model.step(driven[0])
         accepted = 0
         for cycle, stimulus in enumerate(driven):
-            out = model.outputs
+            out = model.observe(stimulus.scan_mode, stimulus.core_rst_n)
             check = expected[cycle]
             if check[0]:
                 seen = (1, out.desc_ready, out.verdict_valid, out.verdict_data, out.ring_valid,

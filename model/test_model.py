@@ -115,7 +115,7 @@ class ModelTest(unittest.TestCase):
     def test_core_reset_cycles(self):
         run = powered_run()
         run.drain()
-        low = run.now + 5
+        low = run.now + 15
         high = low + 6
         while run.now < high + 20:
             if run.now == low:
@@ -127,8 +127,62 @@ class ModelTest(unittest.TestCase):
             run.cycle()
         ready_low = [n for n in range(low - 3, high + 6) if not outputs(run, n).desc_ready]
         self.assertEqual(ready_low, list(range(low + 2, high + 2)))
+        self.assertTrue(outputs(run, low + 2).verdict_valid)
+        self.assertFalse(outputs(run, low + 3).verdict_valid)
         self.assertTrue(outputs(run, high + 3 + 9).verdict_valid)
         self.assertFalse(outputs(run, high + 3 + 8).verdict_valid)
+
+    # ------------------------------------------------------------------------
+    # Scan mode: the reset pins bypass their synchronizers
+    # ------------------------------------------------------------------------
+    def test_scan_mode_core_reset(self):
+        run = powered_run()
+        run.scan_mode = 1
+        run.advance(5)
+        low = run.now + 12
+        high = low + 4
+        while run.now < high + 20:
+            if run.now == low:
+                run.core_rst_n = 0
+            if run.now == high:
+                run.core_rst_n = 1
+            if not run.descriptors:
+                run.send(SOURCE, run.now, 80)
+            run.cycle()
+        ready_low = [n for n in range(low - 3, high + 6) if not outputs(run, n).desc_ready]
+        self.assertEqual(ready_low, list(range(low, high)))
+        self.assertTrue(outputs(run, low).verdict_valid)
+        self.assertFalse(outputs(run, low + 1).verdict_valid)
+        self.assertFalse(outputs(run, high + 9).verdict_valid)
+        self.assertTrue(outputs(run, high + 1 + 9).verdict_valid)
+
+    def test_scan_mode_ts_reset(self):
+        run = powered_run()
+        run.scan_mode = 1
+        run.advance(30)
+        low = run.now
+        run.ts_rst_n = 0
+        run.advance(40)
+        high = run.now
+        run.ts_rst_n = 1
+        run.advance(60)
+
+        # A ts_clk edge 100 ps after a core edge sees the previous cycle's pin.
+        def pin(k):
+            cycle = (27 * k) // 4 - (1 if (27 * k) % 4 == 0 else 0)
+            return 0 if low <= cycle < high else 1
+
+        expected = []
+        toggle = 0
+        for k in range(7, 80):
+            following = toggle ^ 1 if pin(k) else 0
+            if following != toggle and low - 20 <= (27 * k) // 4 + 3 < run.now:
+                expected.append((27 * k) // 4 + 3)
+            toggle = following
+        ticks = [edge for edge, text in run.model.events if text == 'tick' and edge >= low - 20]
+        self.assertEqual(ticks, expected)
+        self.assertFalse(any(low + 11 <= edge < high for edge in ticks))
+        self.assertTrue(any(edge > high for edge in ticks))
 
     # ------------------------------------------------------------------------
     # Ticks and the read of a counter

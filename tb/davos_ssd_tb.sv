@@ -97,6 +97,7 @@ module davos_ssd_tb;
 
   int            error_count;
   bit [2:0]      reset_history;
+  bit            scan_reset;
   longint        pending_edge [0:PENDING_DEPTH-1];
   int            pending_head;
   int            pending_count;
@@ -137,6 +138,7 @@ module davos_ssd_tb;
     expect_step     = 0;
     error_count     = 0;
     reset_history   = '0;
+    scan_reset      = 1'b0;
     pending_head    = 0;
     pending_count   = 0;
     latency_max     = 0;
@@ -240,7 +242,7 @@ module davos_ssd_tb;
 
     for (int i = 0; i < FILE_LINES; i++) begin
       line = stim_lines[i];
-      if (line[367:366] != 2'b00 || line[71:64] != 8'h00) begin
+      if (line[367] != 1'b0 || line[71:64] != 8'h00) begin
         abort_run($sformatf("stimulus line %0d malformed or missing", i));
         return 1'b0;
       end
@@ -332,6 +334,8 @@ module davos_ssd_tb;
   // Stimulus
   // ==========================================================================
 
+  // Flag bit 366 drives scan_mode, so that runs can exercise the reset
+  // bypass of scan mode. scan_en and scan_in stay at 0.
   task automatic apply_stimulus();
     logic [383:0] line;
     logic [127:0] step;
@@ -343,6 +347,7 @@ module davos_ssd_tb;
     desc_valid    = line[362];
     ring_in_valid = line[363];
     ring_in_last  = line[364];
+    scan_mode     = line[366];
     desc_src      = line[359:232];
     desc_dst      = line[231:104] + step;
     desc_dport    = line[103:88];
@@ -377,8 +382,9 @@ module davos_ssd_tb;
     line    = expect_lines[expect_index];
     checked = line[104];
 
-    // Core reset empties the pipeline three edges after the pin is seen low
-    if (reset_history[2]) begin
+    // Core reset empties the pipeline three edges after the pin is seen low,
+    // and at the next edge in scan mode, where the pin bypasses the synchronizer
+    if (reset_history[2] || scan_reset) begin
       pending_count = 0;
       pending_head  = 0;
     end
@@ -435,7 +441,8 @@ module davos_ssd_tb;
     if (accepted && cycle >= window_first && cycle <= window_last)
       window_accepted++;
 
-    reset_history = {reset_history[1:0], ~core_rst_n};
+    reset_history = {reset_history[1:0], ~core_rst_n & ~scan_mode};
+    scan_reset    = scan_mode & ~core_rst_n;
   endtask
 
   task automatic advance_expect();

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 period_ns=0.943
 run_timeout=120
 mkdir -p "$build"
