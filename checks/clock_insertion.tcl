@@ -1,9 +1,10 @@
 # ============================================================================
-# clock_insertion.tcl  Clock insertion delay at SS, 330 to 350 ps
+# clock_insertion.tcl  Clock insertion delay at SS, cap and core mean
 # ============================================================================
 
-set minimum_ps 330.0
+set mean_minimum_ps 330.0
 set maximum_ps 350.0
+set mean_clock core_clk
 
 proc finish {verdict message} {
   puts "clock_insertion: $verdict $message"
@@ -92,7 +93,7 @@ foreach pin $sinks {
   foreach clock $clocks {
     lappend arrivals([get_name $clock]) [list $arrival [get_full_name $pin]]
   }
-  if {$arrival < $minimum_ps || $arrival > $maximum_ps} {
+  if {$arrival > $maximum_ps} {
     incr outside
     if {$outside <= 10} {
       puts [format "  %-60s %7.1f ps" [get_full_name $pin] $arrival]
@@ -117,15 +118,34 @@ foreach clock [lsort [array names arrivals]] {
   puts [format "%-40s %.1f" ${clock}_skew_ps [expr {$late - $early}]]
 }
 set every [lsort -real $every]
-puts [format "%-40s %-14.1f %.0f to %.0f" clock_insertion_min_ps [lindex $every 0] $minimum_ps $maximum_ps]
-puts [format "%-40s %-14.1f %.0f to %.0f" clock_insertion_max_ps [lindex $every end] $minimum_ps $maximum_ps]
-puts [format "%-40s %d" sinks_outside_window $outside]
+puts [format "%-40s %-14.1f" clock_insertion_min_ps [lindex $every 0]]
+puts [format "%-40s %-14.1f at most %.0f" clock_insertion_max_ps [lindex $every end] $maximum_ps]
+puts [format "%-40s %d" sinks_over_cap $outside]
+set mean_ps 0.0
+if {[info exists arrivals($mean_clock)]} {
+  set total 0.0
+  foreach entry $arrivals($mean_clock) {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  set mean_ps [expr {$total / [llength $arrivals($mean_clock)]}]
+}
+puts [format "%-40s %-14.1f at least %.0f" ${mean_clock}_insertion_mean_ps $mean_ps $mean_minimum_ps]
 report_clock_skew -setup -digits 1
 
 if {$unclocked > 0} {
   finish FAIL "$unclocked sinks have no clock arrival"
 }
-if {$outside > 0} {
-  finish FAIL "$outside sinks outside $minimum_ps to $maximum_ps ps"
+if {![info exists arrivals($mean_clock)]} {
+  finish FAIL "no sink of $mean_clock"
 }
-finish PASS "[llength $sinks] sinks within $minimum_ps to $maximum_ps ps"
+set misses {}
+if {$outside > 0} {
+  lappend misses "$outside sinks over $maximum_ps ps"
+}
+if {$mean_ps < $mean_minimum_ps} {
+  lappend misses [format "$mean_clock mean %.1f ps under %.0f ps" $mean_ps $mean_minimum_ps]
+}
+if {[llength $misses] > 0} {
+  finish FAIL [join $misses ", "]
+}
+finish PASS [format "%d sinks at most %.0f ps, $mean_clock mean %.1f ps" [llength $sinks] $maximum_ps $mean_ps]

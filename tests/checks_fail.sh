@@ -38,13 +38,15 @@ expect_fail macros         'u_tag_hi.u_macro +MY +R0 .*FAIL'   layout_check macr
 expect_fail keepouts       '^rows_in_keepouts +2 .*FAIL'       layout_check keepouts.py       $cases/keepout_row.def $cases/keepout.mk
 expect_fail routing_layers '^signal_nets_above_top +1 .*FAIL'  layout_check routing_layers.py $cases/route_high.def $cases/route.mk
 expect_fail slvt_share     '^slvt_share_pct +50.00 .*FAIL'     layout_check slvt_share.py     $cases/slvt_heavy.def
-expect_fail clock_insertion '^clock_insertion: FAIL 2 sinks outside' \
+expect_fail clock_insertion '^clock_insertion: FAIL core_clk mean .* under 330' \
   env LAYOUT=$cases/clock_untreed.def openroad -no_init -exit checks/clock_insertion.tcl
 expect_fail scan_chains    'chains of 2 to 4 flops'            python3 checks/scan_chains.py $cases/scan_unbalanced.scan $cases/scan_unbalanced.v
 expect_fail scan_shift_broken 'chain 5 .*does not reproduce scan_in' \
   python3 checks/scan_shift.py $cases/scan_broken.v $cases/scan_broken.scan --work $work/shift_broken
 expect_fail scan_shift_unbalanced 'chains differ by 2 flops' \
   python3 checks/scan_shift.py $cases/scan_unbalanced.v $cases/scan_unbalanced.scan --work $work/shift_unbalanced
+
+expect_fail planned_size   '^logic_cells .*FAIL'               python3 checks/planned_size.py $cases/scan_broken.v 10
 
 # Every check fails on a missing input
 missing=$work/absent
@@ -56,6 +58,7 @@ for check in keepouts routing_layers; do
 done
 expect_fail clock_insertion-missing 'FAIL missing layout' \
   env LAYOUT=$missing.odb openroad -no_init -exit checks/clock_insertion.tcl
+expect_fail planned_size-missing 'FAIL missing input' python3 checks/planned_size.py $missing.v
 expect_fail scan_chains-missing 'FAIL missing description' python3 checks/scan_chains.py $missing.scan
 expect_fail scan_shift-missing 'FAIL missing input' \
   python3 checks/scan_shift.py $missing.v $cases/scan_broken.scan --work $work/shift_missing

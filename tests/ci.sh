@@ -39,16 +39,37 @@ signoff_early() {
   return $rc
 }
 
+# Floorplan and scan targets on the placed database
+placed_checks() {
+  local results=build/flow/results/asap7/davos_ssd/base
+  local placed
+  placed=$(make -s print-placed-odb)
+  local status=0
+  run_layout() {
+    openroad -python -no_splash -exit "checks/$1" "${@:2}" || status=1
+  }
+  python3 checks/planned_size.py $results/1_synth.v || status=1
+  run_layout utilization.py $results/2_1_floorplan.odb
+  run_layout aspect.py "$placed"
+  run_layout pin_sides.py "$placed"
+  run_layout macros.py "$placed"
+  run_layout keepouts.py "$placed" flow/config.mk
+  run_layout routing_layers.py "$placed" flow/config.mk
+  run_layout slvt_share.py "$placed"
+  python3 checks/scan_chains.py $results/davos_ssd.scan || status=1
+  return $status
+}
+
 mkdir -p build/ci
 
 # Function
-step lock-design-bench-mutants signoff_only lock,design,bench,mutants function
+step lock-design-bench-coverage-mutants signoff_only lock,design,bench,coverage,mutants function
 step xcheck tests/xcheck/run.sh
 
 # Flow through global placement
 step place make ci-place
 step early signoff_early
-step floorplan-checks make check-floorplan
+step floorplan-checks placed_checks
 step check-failures tests/checks_fail.sh
 
 echo

@@ -1,0 +1,136 @@
+# ============================================================================
+# Makefile  DAVOS-SSD implementation flow and landing checks
+# ============================================================================
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+WORK      := build/flow
+RESULTS   := $(WORK)/results/asap7/davos_ssd/base
+REPORTS   := $(WORK)/reports/asap7/davos_ssd/base
+STAMPS    := $(WORK)/stamps
+
+# ----------------------------------------------------------------------------
+# Cell-use plan
+# ----------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS unconditionally, so the whole list is
+# given on the command line. The list is for the installed kit.
+#   *x1p*, *xp*   fractional drives, weak and hard to reach on M1 (platform)
+#   SDF*          scan flops, placed only by the scan swap after floorplan
+#   ICG*          clock gates, instantiated only through the clock_gate wrapper
+#   DFFHQx4       the only flop with Q, and it has no scan twin
+# SLVT is kept from synthesis in flow/config.mk and left to the resizer.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(CURDIR)/$(WORK) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the digest of its inputs changes, never because of
+# file dates, so a fresh checkout reuses an existing build/. Each digest
+# holds the one before it, so a change reruns every later stage. The
+# database of each stage is the input of the next.
+digest  = $(shell { $(foreach file,$(sort $(1)),echo '$(file)'; cat '$(file)';) echo '$(2)'; } | sha1sum | cut -c1-16)
+section = $(shell awk -v want='$(1)' '/^\# ---/ {ruled = 1; next} ruled && /^\# / {name = substr($$0, 3)} {ruled = 0} name == want || name == ""' flow/config.mk | sha1sum | cut -c1-16)
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SCAN_TCL  := $(wildcard flow/scan.tcl)
+
+netlist_key   := $(call digest,$(RTL_FILES) flow/synth.tcl,$(call section,Design) $(call section,Synthesis) $(DONT_USE))
+synth_key     := $(call digest,constraints/func.sdc,$(netlist_key))
+floorplan_key := $(call digest,flow/setup.tcl flow/floorplan.tcl flow/region_sizing.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/parasitics.tcl $(SCAN_TCL),$(synth_key) $(call section,Floorplan))
+gplace_key    := $(call digest,flow/post_global_place.tcl,$(floorplan_key) $(call section,Placement))
+place_key     := $(call digest,,$(gplace_key))
+cts_key       := $(call digest,flow/clock.tcl flow/post_cts.tcl constraints/func.sdc,$(place_key) $(call section,Clock tree))
+route_key     := $(call digest,,$(cts_key) $(call section,Routing))
+final_key     := $(call digest,,$(route_key) $(call section,Final))
+
+# Run the ORFS steps of a stage, then replace the stage's stamp.
+define run_stage
+	@mkdir -p $(STAMPS)
+	@echo "=== $(1): $(2)"
+	@start=$$SECONDS; $(ORFS) $(2); echo "=== $(1): $$((SECONDS - start)) s"
+	@rm -f $(STAMPS)/$(1).*
+	@touch $@
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: netlist synth floorplan global_place place cts route final
+netlist:      $(STAMPS)/netlist.$(netlist_key)
+synth:        $(STAMPS)/synth.$(synth_key)
+floorplan:    $(STAMPS)/floorplan.$(floorplan_key)
+global_place: $(STAMPS)/global_place.$(gplace_key)
+place:        $(STAMPS)/place.$(place_key)
+cts:          $(STAMPS)/cts.$(cts_key)
+route:        $(STAMPS)/route.$(route_key)
+final:        $(STAMPS)/final.$(final_key)
+
+# The netlist does not depend on the constraints, which synthesis only copies
+# into its database: a change of constraints reruns that copy alone. The
+# sign-off configuration reads the synthesized netlist as 1_synth.v.
+$(STAMPS)/netlist.$(netlist_key):
+	$(call run_stage,netlist,do-yosys-canonicalize do-yosys)
+	@cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth.$(synth_key): $(STAMPS)/netlist.$(netlist_key)
+	@cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call run_stage,synth,do-1_synth)
+
+$(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/synth.$(synth_key)
+	$(call run_stage,floorplan,do-floorplan)
+
+$(STAMPS)/global_place.$(gplace_key): $(STAMPS)/floorplan.$(floorplan_key)
+	$(call run_stage,global_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(STAMPS)/place.$(place_key): $(STAMPS)/global_place.$(gplace_key)
+	$(call run_stage,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(STAMPS)/cts.$(cts_key): $(STAMPS)/place.$(place_key)
+	$(call run_stage,cts,do-cts)
+
+$(STAMPS)/route.$(route_key): $(STAMPS)/cts.$(cts_key)
+	$(call run_stage,route,do-route)
+
+$(STAMPS)/final.$(final_key): $(STAMPS)/route.$(route_key)
+	$(call run_stage,final,do-finish do-gds)
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+# Synthesis through global placement, then the constraints, macros and
+# supplies are checked on the placed database.
+.PHONY: ci ci-place print-placed-odb report-place picture
+ci:
+	bash tests/ci.sh
+
+ci-place: global_place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+print-placed-odb:
+	@echo $(RESULTS)/3_3_place_gp.odb
+
+# Placed timing at SS by unit, for the RTL owners.
+report-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# Picture of the placed block, cells coloured by unit.
+picture: place
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS)/3_place_boxes.txt \
+	  openroad -no_init -threads 1 -exit flow/picture.tcl > $(REPORTS)/3_place_picture.log
+	python3 flow/picture.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK)

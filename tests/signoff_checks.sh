@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ============================================================================
+# tests/signoff_checks.sh  Own checks of the targets sign-off doesn't measure
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/davos_ssd/base
+spef=build/signoff/davos_ssd/parasitics
+work=build/checks
+mkdir -p "$work"
+passed=0
+failed=0
+failures=()
+
+run_check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" 2>&1 | tee "$work/$name.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+layout_check() {
+  openroad -python -no_splash -exit "checks/$1" "${@:2}"
+}
+
+# Size against the plan
+run_check planned_size   python3 checks/planned_size.py $results/1_synth.v
+
+# Floorplan
+run_check utilization    layout_check utilization.py $results/2_1_floorplan.odb
+run_check aspect         layout_check aspect.py $results/6_final.odb
+run_check pin_sides      layout_check pin_sides.py $results/6_final.odb
+run_check macros         layout_check macros.py $results/6_final.odb
+run_check keepouts       layout_check keepouts.py $results/6_final.odb flow/config.mk
+run_check routing_layers layout_check routing_layers.py $results/6_final.odb flow/config.mk
+run_check slvt_share     layout_check slvt_share.py $results/6_final.odb
+
+# Clock tree at SS on the extracted final layout
+run_check clock_insertion env LAYOUT=$results/6_final.odb SPEF=$spef/slow.spef \
+  openroad -no_init -exit checks/clock_insertion.tcl
+
+# Scan chains of the final netlist
+run_check scan_chains    python3 checks/scan_chains.py $results/davos_ssd.scan $results/6_final.v
+run_check scan_shift     python3 checks/scan_shift.py $results/6_final.v $results/davos_ssd.scan --work $work/shift
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
