@@ -129,6 +129,18 @@ picture: place
 	python3 flow/picture.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage to GDS, then the sign-off command and the project's own checks
+# of the targets that it doesn't measure. Both run even if the first fails.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/davos_ssd.toml || status=1; \
+	bash tests/signoff_checks.sh || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 .PHONY: clean-flow
