@@ -37,7 +37,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 # =============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_epoch_timer.tick_toggle"]
+from   = ["epoch/tick_sync.d*"]
 reason = "the tick toggle of the ts_clk domain, one bit, through sync_2ff"
 
 [[crossing]]
@@ -60,3 +60,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from ts_clk to core_clk registers"

@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=build/flow/results/asap7/davos_ssd/base
-spef=build/signoff/davos_ssd/parasitics
+spef=${SIGNOFF_OUT:-build/signoff/davos_ssd}/parasitics
 work=build/checks
 mkdir -p "$work"
 passed=0
