@@ -7,15 +7,18 @@ and its figures at SS (setup) and FF (hold). Slack and area come from the
 flow's own reports at the stage reached, not from the sign-off command.
 Each run has a record of its own in this folder.
 
-=====  ========  =================  ========  =========  ========  ========  =====  ===========
-Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC    Area (um2)
-=====  ========  =================  ========  =========  ========  ========  =====  ===========
-r01    9300c0c   synthesis          n/a       n/a        n/a       n/a       n/a    9,557
-r02    9300c0c   placement          -1.23     -1.23      n/a       n/a       n/a    10,329
-r03    9300c0c   detailed route     +1.42     0          +9.61     0         0      11,677
-r04    41616ca   clock tree         +0.95     0          +10.0     n/a       n/a    n/a
-=====  ========  =================  ========  =========  ========  ========  =====  ===========
+=====  ========  =================  ========  =========  =========  ========  =====  ===========
+Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
+=====  ========  =================  ========  =========  =========  ========  =====  ===========
+r01    9300c0c   synthesis          n/a       n/a        n/a        n/a       n/a    9,557
+r02    9300c0c   placement          -1.23     -1.23      n/a        n/a       n/a    10,329
+r03    9300c0c   detailed route     +1.42     0          +9.61      0         0      11,677
+r04    41616ca   clock tree         +0.95     0          +10.0      n/a       n/a    n/a
+r05    1e12c69   final, GDS         -10.86    -85.78     -4.3       0         0      11,830
+=====  ========  =================  ========  =========  =========  ========  =====  ===========
 
-r01 area is cells and macros of the synthesized netlist. r03 slack, hold and
+r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
 area are from global routing; its detailed route reached zero violations but
-was stopped before its database was written.
+was stopped before its database was written. r05 slack and hold are the
+sign-off command's (SS setup, FF hold in func), its DRC column is the
+router's count; the sign-off DRC deck had not run.

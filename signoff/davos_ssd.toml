@@ -46,12 +46,6 @@ from   = ["core_rst_n", "ts_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer of its domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ts_rst_n"]
-modes  = ["shift"]
-reason = "in scan mode the reset pins bypass their synchronizers so that the tester controls them"
-
 # =============================================================================
 # Scan
 # =============================================================================
