@@ -48,7 +48,7 @@ synth_key     := $(call digest,constraints/func.sdc,$(netlist_key))
 floorplan_key := $(call digest,flow/setup.tcl flow/floorplan.tcl flow/region_sizing.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/parasitics.tcl $(SCAN_TCL),$(synth_key) $(call section,Floorplan))
 gplace_key    := $(call digest,flow/post_global_place.tcl,$(floorplan_key) $(call section,Placement))
 place_key     := $(call digest,,$(gplace_key))
-cts_key       := $(call digest,flow/clock.tcl flow/post_cts.tcl constraints/func.sdc,$(place_key) $(call section,Clock tree))
+cts_key       := $(call digest,flow/clock.tcl flow/clock_balance.tcl flow/post_cts.tcl constraints/func.sdc,$(place_key) $(call section,Clock tree))
 route_key     := $(call digest,,$(cts_key) $(call section,Routing))
 final_key     := $(call digest,,$(route_key) $(call section,Final))
 

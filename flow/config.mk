@@ -88,11 +88,21 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The balance in the post-CTS hook measures real arrivals, so the tree
+# builder's dummy loads, which only even out leaf loads, are left out. With
+# CTS_ARGS set, its defaults must be given too.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# The balance pads every branch up to the ceiling, 5 ps under the 350 ps
+# insertion cap for legalization, and first lifts clock gates one level up
+# while any sink arrives after the lift limit. Both are SS arrivals in ps.
+export CLOCK_LATENCY_CEILING  = 345
+export CLOCK_GATE_LIFT_LIMIT  = 335
 
 # ----------------------------------------------------------------------------
 # Routing
