@@ -42,7 +42,7 @@ run_check routing_layers layout_check routing_layers.py $results/6_final.odb flo
 run_check slvt_share     layout_check slvt_share.py $results/6_final.odb
 
 # Clock tree at SS on the extracted final layout
-run_check clock_insertion env LAYOUT=$results/6_final.odb SPEF=$spef/slow.spef \
+run_check clock_insertion env LAYOUT=$results/6_final.odb SPEF=$spef/SS.spef \
   openroad -no_init -exit checks/clock_insertion.tcl
 
 # Scan chains of the final netlist
