@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 WORK      := build/flow
 RESULTS   := $(WORK)/results/asap7/davos_ssd/base
-ECO       := $(WORK)/results/asap7/davos_ssd/eco
+CLOSURE   := $(WORK)/results/asap7/davos_ssd/closure
 REPORTS   := $(WORK)/reports/asap7/davos_ssd/base
 STAMPS    := $(WORK)/stamps
 
@@ -46,13 +46,13 @@ SCAN_TCL  := $(wildcard flow/scan.tcl)
 
 netlist_key   := $(call digest,$(RTL_FILES) flow/synth.tcl,$(call section,Design) $(call section,Synthesis) $(DONT_USE))
 synth_key     := $(call digest,constraints/func.sdc,$(netlist_key))
-floorplan_key := $(call digest,flow/setup.tcl flow/floorplan.tcl flow/region_sizing.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/parasitics.tcl $(SCAN_TCL),$(synth_key) $(call section,Floorplan))
+floorplan_key := $(call digest,flow/setup.tcl flow/floorplan.tcl flow/region_sizing.tcl flow/pins.tcl constraints/pin_order.csv flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/parasitics.tcl $(SCAN_TCL),$(synth_key) $(call section,Floorplan))
 gplace_key    := $(call digest,flow/post_global_place.tcl,$(floorplan_key) $(call section,Placement))
 place_key     := $(call digest,,$(gplace_key))
 cts_key       := $(call digest,flow/clock.tcl flow/clock_balance.tcl flow/post_cts.tcl constraints/func.sdc,$(place_key) $(call section,Clock tree))
-route_key     := $(call digest,,$(cts_key) $(call section,Routing))
+route_key     := $(call digest,flow/post_global_route.tcl,$(cts_key) $(call section,Routing))
 final_key     := $(call digest,,$(route_key) $(call section,Final))
-eco_key       := $(call digest,flow/eco.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,ECO))
+closure_key   := $(call digest,flow/closure.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,Closure))
 
 # Run the ORFS steps of a stage, then replace the stage's stamp.
 define run_stage
@@ -66,7 +66,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: netlist synth floorplan global_place place cts route final eco
+.PHONY: netlist synth floorplan global_place place cts route final closure
 netlist:      $(STAMPS)/netlist.$(netlist_key)
 synth:        $(STAMPS)/synth.$(synth_key)
 floorplan:    $(STAMPS)/floorplan.$(floorplan_key)
@@ -75,7 +75,7 @@ place:        $(STAMPS)/place.$(place_key)
 cts:          $(STAMPS)/cts.$(cts_key)
 route:        $(STAMPS)/route.$(route_key)
 final:        $(STAMPS)/final.$(final_key)
-eco:          $(STAMPS)/eco.$(eco_key)
+closure:      $(STAMPS)/closure.$(closure_key)
 
 # The netlist does not depend on the constraints, which synthesis only copies
 # into its database: a change of constraints reruns that copy alone. The
@@ -106,16 +106,16 @@ $(STAMPS)/route.$(route_key): $(STAMPS)/cts.$(cts_key)
 $(STAMPS)/final.$(final_key): $(STAMPS)/route.$(route_key)
 	$(call run_stage,final,do-finish do-gds)
 
-# The ECO works on a copy of the finished database in a flow variant of its
-# own, so the routed database stays as the flow wrote it. Its finish writes
-# the signed-off 6_final views there.
-$(STAMPS)/eco.$(eco_key): $(STAMPS)/final.$(final_key)
-	@mkdir -p $(ECO)
-	@for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(ECO)/6_0_routed.$$kind; done
-	@cp $(RESULTS)/davos_ssd.scan $(ECO)/davos_ssd.scan
-	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+# The closure works on a copy of the finished database in a flow variant of
+# its own, so the routed database stays as the flow wrote it. Its finish
+# writes the signed-off 6_final views there.
+$(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
+	@mkdir -p $(CLOSURE)
+	@for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(CLOSURE)/6_0_routed.$$kind; done
+	@cp $(RESULTS)/davos_ssd.scan $(CLOSURE)/davos_ssd.scan
+	$(call run_stage,closure,FLOW_VARIANT=closure run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_closure)
 	@rm -f $@
-	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds)
+	$(call run_stage,closure,FLOW_VARIANT=closure do-6_report do-gds)
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -150,7 +150,7 @@ picture: place
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: eco
+signoff: closure
 	status=0; \
 	signoff run signoff/davos_ssd.toml $(SIGNOFF_ARGS) || status=1; \
 	bash tests/signoff_checks.sh || status=1; \

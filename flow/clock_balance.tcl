@@ -477,18 +477,22 @@ proc ::davos::clock::balance {clock_port ceiling menu} {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-proc ::davos::clock::report {clock_port} {
+proc ::davos::clock::report {clock_port {cap_ps 350.0}} {
   build_tree $clock_port
   set pins [subtree_sinks ""]
   set total 0.0
   set earliest 1e30
   set latest 0.0
+  set over 0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     set total [expr {$total + $arrival}]
     set earliest [expr {min($earliest, $arrival)}]
     set latest [expr {max($latest, $arrival)}]
+    if {$arrival > $cap_ps} {
+      incr over
+    }
   }
-  utl::report [format "%s insertion at SS: %d sinks, %.1f to %.1f ps, mean %.1f ps" \
-    $clock_port [llength $pins] $earliest $latest [expr {$total / [llength $pins]}]]
+  utl::report [format "%s insertion at SS: %d sinks, %.1f to %.1f ps, mean %.1f ps, %d over %.0f ps" \
+    $clock_port [llength $pins] $earliest $latest [expr {$total / [llength $pins]}] $over $cap_ps]
 }

@@ -103,17 +103,22 @@ export HOLD_SLACK_MARGIN      = 10
 # Sign-off read the watch state write data 11 ps worse than the flow did.
 export SETUP_SLACK_MARGIN     = 10
 
-# The balance pads every branch up to the ceiling, 5 ps under the 350 ps
-# insertion cap for legalization, and first lifts clock gates one level up
-# while any sink arrives after the lift limit. Both are SS arrivals in ps.
-export CLOCK_LATENCY_CEILING  = 345
-export CLOCK_GATE_LIFT_LIMIT  = 335
+# The balance pads every branch up to the ceiling and first lifts clock
+# gates one level up while any sink arrives after the lift limit. Both are
+# SS arrivals in ps on placement estimates. The window (mean at least 330,
+# none over 350) is judged on the extraction, where run r07 read the tree
+# earlier than its estimates: the latest sink by 7 ps and the mean by 20 ps.
+# A ceiling of 356 therefore puts the extracted tree at about 349 latest and
+# 330 mean, and the closure stage trims the few ps that remain.
+export CLOCK_LATENCY_CEILING  = 356
+export CLOCK_GATE_LIFT_LIMIT  = 346
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final
@@ -121,9 +126,10 @@ export MAX_ROUTING_LAYER      = M7
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
-# ECO
+# Closure
 # ----------------------------------------------------------------------------
 # The routed tree is trimmed into the insertion window on extracted
-# parasitics, 3 ps inside each bound for the new routing (SS arrivals in ps).
-export ECO_CLOCK_LATEST     = 346
-export ECO_CLOCK_MEAN_FLOOR = 333
+# parasitics, inside each bound by room for the new routing (SS arrivals in
+# ps).
+export CLOSURE_CLOCK_LATEST     = 346
+export CLOSURE_CLOCK_MEAN_FLOOR = 333

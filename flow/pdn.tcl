@@ -16,13 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The block's supply pins are its M9 straps. Their pitch puts a pair over
 # the east column of register files, which draw most of the current there.
+# M7 at 5.4 um puts a VDD strap over the middle of that column: at 10.8 um
+# the nearest one stood west of the macros, and their current ran sideways
+# on the thin M6 straps (the specification, section 12).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 19.2 -offset 4.0
 

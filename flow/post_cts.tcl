@@ -41,6 +41,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 ::davos::clock::report core_clk
+::davos::clock::report ts_clk
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -59,6 +60,13 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# Insertion after the repair, which the routed tree is compared with
+unset_timing_derate
+::davos::clock::report core_clk
+::davos::clock::report ts_clk
+source $::env(DAVOS_SDC)
 estimate_parasitics -placement
 
 report_clock_skew

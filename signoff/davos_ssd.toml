@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/davos_ssd/base/1_synth.v"
-odb   = "build/flow/results/asap7/davos_ssd/eco/6_final.odb"
-gds   = "build/flow/results/asap7/davos_ssd/eco/6_final.gds"
+odb   = "build/flow/results/asap7/davos_ssd/closure/6_final.odb"
+gds   = "build/flow/results/asap7/davos_ssd/closure/6_final.gds"
 
 # =============================================================================
 # Modes

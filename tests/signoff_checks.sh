@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=build/flow/results/asap7/davos_ssd/base
-final=build/flow/results/asap7/davos_ssd/eco
+final=build/flow/results/asap7/davos_ssd/closure
 spef=${SIGNOFF_OUT:-build/signoff/davos_ssd}/parasitics
 work=build/checks
 mkdir -p "$work"
@@ -42,7 +42,7 @@ run_check keepouts       layout_check keepouts.py $final/6_final.odb flow/config
 run_check routing_layers layout_check routing_layers.py $final/6_final.odb flow/config.mk
 run_check slvt_share     layout_check slvt_share.py $final/6_final.odb
 
-# Clock tree at SS on the extracted layout after the ECO
+# Clock tree at SS on the extracted layout after the closure stage
 run_check clock_insertion env LAYOUT=$final/6_final.odb SPEF=$spef/SS.spef \
   openroad -no_init -exit checks/clock_insertion.tcl
 

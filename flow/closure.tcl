@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Routed-database ECO: clock trim and timing repair
+# closure.tcl  Post-route closure: clock trim, repair, incremental route
 # ============================================================================
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -7,23 +7,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FASTROUTE_TCL)
 
-namespace eval ::davos::eco {}
-
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
-# The grid is built again with a second set of M7 straps halfway between the
-# first. At the east macro column the nearest VDD strap on M7 stood west of
-# the macros, and their current ran sideways on the thin M6 straps. The
-# signal wires are all routed again below, so the new straps block nothing.
-# Built after the clock trim and its timing queries, pdngen stopped with
-# ORD-2008 (unknown master term type), so the grid comes first.
-source $::env(FLOW_DIR)/pdn.tcl
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 7.4
-pdngen -ripup
-pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+namespace eval ::davos::closure {}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -40,7 +24,7 @@ foreach corner {slow fast} {
 # Threshold-voltage neighbour of a cell, one step faster (+1) or slower (-1).
 # The three flavours of a cell share one footprint and pin layout, so a swap
 # needs no new wiring.
-proc ::davos::eco::vt_step {master step} {
+proc ::davos::closure::vt_step {master step} {
   if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
     return ""
   }
@@ -55,7 +39,7 @@ proc ::davos::eco::vt_step {master step} {
   return $name
 }
 
-proc ::davos::eco::aggregate {node} {
+proc ::davos::closure::aggregate {node} {
   variable arrival
   variable owner
   variable low
@@ -85,7 +69,7 @@ proc ::davos::eco::aggregate {node} {
   }
 }
 
-proc ::davos::eco::measure {clock_port} {
+proc ::davos::closure::measure {clock_port} {
   variable arrival
   variable owner
   array unset arrival
@@ -94,13 +78,13 @@ proc ::davos::eco::measure {clock_port} {
   aggregate ""
 }
 
-proc ::davos::eco::mean {} {
+proc ::davos::closure::mean {} {
   variable count
   variable total
   return [expr {$total() / $count()}]
 }
 
-proc ::davos::eco::swap {node master} {
+proc ::davos::closure::swap {node master} {
   set inst $::davos::clock::node_inst($node)
   set old [[$inst getMaster] getName]
   $inst swapMaster [[ord::get_db] findMaster $master]
@@ -117,35 +101,36 @@ proc ::davos::eco::swap {node master} {
 # is specified.
 unset_timing_derate
 set clock_port core_clk
-set latest_ps $::env(ECO_CLOCK_LATEST)
-set mean_floor_ps $::env(ECO_CLOCK_MEAN_FLOOR)
+set latest_ps $::env(CLOSURE_CLOCK_LATEST)
+set mean_floor_ps $::env(CLOSURE_CLOCK_MEAN_FLOOR)
 set branch_window_ps 10.0
 ::davos::clock::report $clock_port
+::davos::clock::report ts_clk
 
 # Late sinks: the highest node above the latest sink whose whole branch is
 # late gets a faster flavour, else the lowest node that has one.
 set tried [dict create]
 set faster 0
 for {set round 0} {$round < 400} {incr round} {
-  ::davos::eco::measure $clock_port
-  if {$::davos::eco::high() <= $latest_ps} {
+  ::davos::closure::measure $clock_port
+  if {$::davos::closure::high() <= $latest_ps} {
     break
   }
   set late ""
-  foreach {name value} [array get ::davos::eco::arrival] {
-    if {$late eq "" || $value > $::davos::eco::arrival($late)} {
+  foreach {name value} [array get ::davos::closure::arrival] {
+    if {$late eq "" || $value > $::davos::closure::arrival($late)} {
       set late $name
     }
   }
   set path {}
-  for {set node $::davos::eco::owner($late)} {$node ne ""} {set node $::davos::clock::parent($node)} {
+  for {set node $::davos::closure::owner($late)} {$node ne ""} {set node $::davos::clock::parent($node)} {
     lappend path $node
   }
   set pick ""
   foreach node [lreverse $path] {
     set master [[$::davos::clock::node_inst($node) getMaster] getName]
-    if {![dict exists $tried $node] && [::davos::eco::vt_step $master 1] ne ""
-        && $::davos::eco::low($node) >= $latest_ps - $branch_window_ps} {
+    if {![dict exists $tried $node] && [::davos::closure::vt_step $master 1] ne ""
+        && $::davos::closure::low($node) >= $latest_ps - $branch_window_ps} {
       set pick $node
       break
     }
@@ -153,7 +138,7 @@ for {set round 0} {$round < 400} {incr round} {
   if {$pick eq ""} {
     foreach node $path {
       set master [[$::davos::clock::node_inst($node) getMaster] getName]
-      if {![dict exists $tried $node] && [::davos::eco::vt_step $master 1] ne ""} {
+      if {![dict exists $tried $node] && [::davos::closure::vt_step $master 1] ne ""} {
         set pick $node
         break
       }
@@ -163,12 +148,12 @@ for {set round 0} {$round < 400} {incr round} {
     utl::warn FLW 820 "Clock trim: no faster flavour left above $late."
     break
   }
-  set before $::davos::eco::high($pick)
+  set before $::davos::closure::high($pick)
   set master [[$::davos::clock::node_inst($pick) getMaster] getName]
-  set old [::davos::eco::swap $pick [::davos::eco::vt_step $master 1]]
-  ::davos::eco::measure $clock_port
-  if {$::davos::eco::high($pick) >= $before} {
-    ::davos::eco::swap $pick $old
+  set old [::davos::closure::swap $pick [::davos::closure::vt_step $master 1]]
+  ::davos::closure::measure $clock_port
+  if {$::davos::closure::high($pick) >= $before} {
+    ::davos::closure::swap $pick $old
     dict set tried $pick 1
   } else {
     incr faster
@@ -182,20 +167,20 @@ utl::info FLW 821 "Clock trim: $faster cells swapped to a faster flavour."
 set slower 0
 set tried [dict create]
 for {set round 0} {$round < 400} {incr round} {
-  ::davos::eco::measure $clock_port
-  if {[::davos::eco::mean] >= $mean_floor_ps} {
+  ::davos::closure::measure $clock_port
+  if {[::davos::closure::mean] >= $mean_floor_ps} {
     break
   }
   set pick ""
-  foreach node [array names ::davos::eco::count] {
+  foreach node [array names ::davos::closure::count] {
     if {$node eq "" || [dict exists $tried $node]} {
       continue
     }
     set master [[$::davos::clock::node_inst($node) getMaster] getName]
-    if {[::davos::eco::vt_step $master -1] eq "" || $::davos::eco::high($node) > $latest_ps - $branch_window_ps} {
+    if {[::davos::closure::vt_step $master -1] eq "" || $::davos::closure::high($node) > $latest_ps - $branch_window_ps} {
       continue
     }
-    if {$pick eq "" || $::davos::eco::count($node) > $::davos::eco::count($pick)} {
+    if {$pick eq "" || $::davos::closure::count($node) > $::davos::closure::count($pick)} {
       set pick $node
     }
   }
@@ -204,11 +189,11 @@ for {set round 0} {$round < 400} {incr round} {
     break
   }
   set master [[$::davos::clock::node_inst($pick) getMaster] getName]
-  set old [::davos::eco::swap $pick [::davos::eco::vt_step $master -1]]
-  ::davos::eco::measure $clock_port
+  set old [::davos::closure::swap $pick [::davos::closure::vt_step $master -1]]
+  ::davos::closure::measure $clock_port
   dict set tried $pick 1
-  if {$::davos::eco::high() > $latest_ps} {
-    ::davos::eco::swap $pick $old
+  if {$::davos::closure::high() > $latest_ps} {
+    ::davos::closure::swap $pick $old
   } else {
     incr slower
   }
@@ -220,6 +205,7 @@ utl::info FLW 823 "Clock trim: $slower cells swapped to a slower flavour."
 # Constraints against the trimmed tree
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival, which the trim moved.
+::davos::clock::report ts_clk
 set ::clock_tree_built 1
 source $::env(DAVOS_SDC)
 report_worst_slack -max
@@ -261,10 +247,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on new, moved or resized cells get new guides from the incremental
-# global route. Every signal wire is then taken out and the whole block is
-# routed again on its guides: on a routed block the router could not reach
-# the pins of untouched cells between the old wires (DRT-1231).
+# Nets on new, moved or resized cells lose their wires and get new guides
+# from the incremental global route. Every other net keeps its wires.
 set changed [dict create]
 set moved {}
 foreach inst [$block getInsts] {
@@ -281,23 +265,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 824 "ECO: [llength $moved] cells new, moved or resized, [dict size $changed] nets on them."
-utl::info FLW 825 "ECO: first cells [lrange $moved 0 9]"
-set rewired 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
+utl::info FLW 824 "Closure: [llength $moved] cells new, moved or resized, [dict size $changed] nets on them."
+utl::info FLW 825 "Closure: first cells [lrange $moved 0 9]"
+
+proc ::davos::closure::unwire {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  return $count
 }
-utl::info FLW 826 "ECO: $rewired signal wires taken out."
+utl::info FLW 826 "Closure: [::davos::closure::unwire [dict keys $changed]] wires taken out."
 global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access to between the old
+# wires of an untouched net (DRT-1231). The nets on that pin's cell then lose
+# their wires too, keeping their guides, and the route is run again.
+set unwired {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_closure_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt > 4 || $message ne "DRT-1231"} {
+    error $message
+  }
+  set nets {}
+  foreach line [lsearch -all -inline [split $text \n] "*DRT-1231*"] {
+    foreach word [regexp -all -inline {[^ \t'"]+} [string map {\\ ""} $line]] {
+      set inst [$block findInst [file dirname $word]]
+      if {[string first / $word] < 0 || $inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "closure: no cell named in the DRT-1231 lines of attempt $attempt"
+  }
+  lappend unwired {*}$nets
+  utl::warn FLW 827 "Closure: route attempt $attempt stopped on DRT-1231; [::davos::closure::unwire $nets] more wires taken out: $nets"
+}
+utl::info FLW 828 "Closure: routed in $attempt attempts, [llength $unwired] untouched nets routed again."
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
