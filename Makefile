@@ -52,7 +52,7 @@ place_key     := $(call digest,,$(gplace_key))
 cts_key       := $(call digest,flow/clock.tcl flow/clock_balance.tcl flow/post_cts.tcl constraints/func.sdc,$(place_key) $(call section,Clock tree))
 route_key     := $(call digest,flow/post_global_route.tcl,$(cts_key) $(call section,Routing))
 final_key     := $(call digest,,$(route_key) $(call section,Final))
-closure_key   := $(call digest,flow/closure.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,Closure))
+closure_key   := $(call digest,flow/closure.tcl flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,Closure))
 
 # Run the ORFS steps of a stage, then replace the stage's stamp.
 define run_stage

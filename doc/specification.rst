@@ -37,6 +37,10 @@ SRAM macros             2D + 4, twelve at D = 4
 Standard cells          about 48,000 planned
 ======================  ==========================================================
 
+The RTL is frozen at commit 39eeaae, its files unchanged since commit
+9300c0c. A change to it after the freeze needs a reason from a report, a
+review or a failing test, and the commit message names that reason.
+
 The interface specification, section 2, defines cycle numbering, and every
 timing rule below uses it.
 
@@ -487,9 +491,7 @@ Layer  Direction   Width um  Pitch um  Notes
 M1/M2  horizontal  0.018     0.54      row rails
 M5     vertical    0.12      5.4       core; 2.16 um over each macro (macro grid)
 M6     horizontal  0.288     5.4
-M7     vertical    0.544     5.4       two sets at 10.8 um, the second built by
-                                       the ECO; vias to M6 at a cut pitch of
-                                       0.078 um
+M7     vertical    0.544     5.4       vias to M6 at a cut pitch of 0.078 um
 M8     horizontal  1.6       10.8
 M9     vertical    1.6       19.2      supply pins; vias to M8 at 0.114 um
 =====  ==========  ========  ========  =============================================
@@ -506,8 +508,8 @@ along its west edge. At 21.6 um, the nearest pair stood 8 um to the west,
 and the static drop at the watch tag macro was 4.70% on VDD and 4.09% on VSS
 (run r05). With the M9 pair there and M7 at 10.8 um, the only VDD strap on
 M7 near the column still stood west of the macros, their current ran
-sideways on the 0.288 um M6 straps, and VDD dropped 3.25% (run r07). The
-second set of M7 straps puts one VDD strap over the middle of the column.
+sideways on the 0.288 um M6 straps, and VDD dropped 3.25% (run r07). M7 at
+5.4 um puts one VDD strap over the middle of the column.
 
 13 Budgets
 ==============================================================================
