@@ -217,6 +217,51 @@ class SourceIndex:
             return src, partners
         raise AssertionError('no source fits the sketch construction')
 
+    # A target as above with lane lane in row row, and one source in each
+    # other lane of that word, free in every row and out of the targets'
+    # slots. No claimed source has touched the word yet, so its first write
+    # in the epoch is a sharer's.
+    def target_sharing_word(self, row, lane):
+        for src in self.order:
+            if src in self.taken or not self.free(src):
+                continue
+            position = self.positions[src][row]
+            slot = self.slots[src]
+            if position & 3 != lane or slot in self.used_slots:
+                continue
+            word = position & ~3
+            if any(word | other in self.used[row] for other in range(4)):
+                continue
+            used = [set(positions) for positions in self.used]
+            taken = set(self.taken)
+            slots = self.used_slots | {slot}
+            self.claim(src)
+            sharers = []
+            for other in range(4):
+                if other == lane:
+                    continue
+                for candidate in self.rows[row].get(word | other, []):
+                    if (candidate not in self.taken and self.free(candidate)
+                            and self.slots[candidate] not in slots):
+                        self.claim(candidate)
+                        sharers.append(candidate)
+                        break
+            partners = {}
+            if len(sharers) == 3:
+                for r in range(DEPTH):
+                    found = self.partner(src, r, avoid=partners.values())
+                    if found is None:
+                        break
+                    self.claim(found)
+                    partners[r] = found
+            if len(partners) < DEPTH:
+                self.used = used
+                self.taken = taken
+                continue
+            self.used_slots.add(slot)
+            return src, partners, sharers
+        raise AssertionError('no source fits the shared word construction')
+
 
 # The macro model returns ~word ^ SCRAMBLE for a read at the edge of a write
 # to the same word, so it inverts the bits that are clear here.

@@ -257,6 +257,39 @@ def row_minimum(run, sources, row, lane, threshold, gaps, pool, dport, follow_up
     return counts
 
 
+def shared_word_minimum(run, sources, row, lane, threshold, gaps, pool, dport):
+    # The target's counter is the row minimum while sharers write the other
+    # lanes of its word, the first write of the word being a sharer's. Each
+    # sharer is read gaps[0] cycles behind the target's last write and the
+    # target gaps[1] cycles behind the sharer, so the target's lane passes
+    # through every word source of the sharer's update. A lane that such an
+    # update does not keep exactly moves the promotion.
+    target, partners, sharers = sources.target_sharing_word(row, lane)
+    slot = sources.slots[target]
+    if run.model.watch.valid[slot]:
+        clear_slot(run, slot)
+    run.write(REG_THRESHOLD, threshold)
+    run.drain_ring()
+    run.send(sharers[0], pool.fresh(), dport)
+    inflate(run, partners, row, pool, dport)
+    run.drain_descriptors()
+    for k in range(4 * threshold):
+        if entry_count(run.model, slot, target) is not None:
+            break
+        run.gap(gaps[0][k % len(gaps[0])])
+        run.send(sharers[k % 3], pool.fresh(), dport)
+        run.gap(gaps[1][k % len(gaps[1])])
+        run.send(target, pool.fresh(), dport)
+        run.drain_descriptors()
+    else:
+        raise AssertionError('%s: shared word target not promoted' % run.name)
+    run.drain()
+    count = check_row_minimum(run, target, row)
+    if count != threshold:
+        raise AssertionError('%s: row %d lane %d target promoted at %d, not %d'
+                             % (run.name, row, lane, count, threshold))
+
+
 def epoch_crossing(run, pairs, sources, pool, last_row, threshold, dport, late=0):
     # Old epoch: each sketch target counts a little and the partner of each
     # filter bank sets its bit. The last old pair is both the last sketch
@@ -531,6 +564,17 @@ def hazards(run):
     sources = SourceIndex(1 << 41, 8192)
     for row in range(DEPTH):
         row_minimum(run, sources, row, (row + 1) % 4, 4 + row, (0, 1, 2), pool, 5354, follow_ups=1)
+
+    # the other lanes of the minimum's word written around it, every row and lane
+    run.new_epoch()
+    run.drain()
+    sources = SourceIndex(1 << 42, 16384)
+    gaps = (((0, 1, 2, 3), (0, 1, 2)), ((2, 0, 1), (1, 3, 0, 2)))
+    for row in range(DEPTH):
+        for lane in range(4):
+            shared_word_minimum(run, sources, row, lane, 4 + (row + lane) % 4, gaps[lane % 2],
+                                pool, 5400 + 4 * row + lane)
+    drain_reports(run)
     read_counters(run)
     read_watch_table(run)
 
