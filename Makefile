@@ -54,11 +54,12 @@ route_key     := $(call digest,flow/post_global_route.tcl,$(cts_key) $(call sect
 final_key     := $(call digest,,$(route_key) $(call section,Final))
 closure_key   := $(call digest,flow/closure.tcl flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,Closure))
 
-# Run the ORFS steps of a stage, then replace the stage's stamp.
+# Run the ORFS steps of a stage, then replace the stage's stamp. A third
+# argument names another ORFS command line.
 define run_stage
 	@mkdir -p $(STAMPS)
 	@echo "=== $(1): $(2)"
-	@start=$$SECONDS; $(ORFS) $(2); echo "=== $(1): $$((SECONDS - start)) s"
+	@start=$$SECONDS; $(or $(3),$(ORFS)) $(2); echo "=== $(1): $$((SECONDS - start)) s"
 	@rm -f $(STAMPS)/$(1).*
 	@touch $@
 endef
@@ -118,6 +119,37 @@ $(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
 	$(call run_stage,closure,FLOW_VARIANT=closure do-6_report do-gds)
 
 # ----------------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------------
+# The updated kit is built from the installed one under build/kit. The ECO
+# starts from a copy of the frozen database (the closure stage's 6_final) in
+# a flow variant of its own, on the updated kit.
+KIT      := build/kit
+ECO      := $(WORK)/results/asap7/davos_ssd/eco
+ORFS_ECO  = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/eco/config.mk,$(ORFS))
+
+kit_key  := $(call digest,eco/kit.py,)
+eco_key  := $(call digest,eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
+
+.PHONY: kit eco
+kit: $(STAMPS)/kit.$(kit_key)
+eco: $(STAMPS)/eco.$(eco_key)
+
+$(STAMPS)/kit.$(kit_key):
+	@mkdir -p $(STAMPS)
+	python3 eco/kit.py --out $(KIT)
+	@rm -f $(STAMPS)/kit.*
+	@touch $@
+
+$(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_key)
+	@mkdir -p $(ECO)
+	@for kind in odb sdc spef; do cp $(CLOSURE)/6_final.$$kind $(ECO)/6_0_routed.$$kind; done
+	@cp $(CLOSURE)/davos_ssd.scan $(ECO)/davos_ssd.scan
+	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco,$(ORFS_ECO))
+	@rm -f $@
+	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 # Synthesis through global placement, then the constraints, macros and
@@ -150,10 +182,20 @@ picture: place
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: closure
+signoff: closure eco
 	status=0; \
 	signoff run signoff/davos_ssd.toml $(SIGNOFF_ARGS) || status=1; \
-	bash tests/signoff_checks.sh || status=1; \
+	bash tests/signoff_checks.sh closure || status=1; \
+	signoff run signoff/davos_ssd_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	bash tests/signoff_checks.sh eco || status=1; \
+	exit $$status
+
+# The frozen database on the updated kit, before the ECO
+.PHONY: signoff-before
+signoff-before: closure kit
+	status=0; \
+	signoff run signoff/davos_ssd_eco.toml -D database=closure --out build/signoff/before || status=1; \
+	SIGNOFF_OUT=build/signoff/before bash tests/signoff_checks.sh before || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,13 @@ proc finish {verdict message} {
 if {![info exists ::env(LAYOUT)] || ![file isfile $::env(LAYOUT)]} {
   finish FAIL "missing layout (LAYOUT=file.odb, with SPEF=file.spef or PARASITICS=rc.tcl)"
 }
+# KIT_PLATFORM names an updated kit, which has no SLVT sequential library.
 set kit $::env(FLOW_HOME)/platforms/asap7
+set sequential_vts {RVT LVT SLVT}
+if {[info exists ::env(KIT_PLATFORM)] && $::env(KIT_PLATFORM) ne ""} {
+  set kit $::env(KIT_PLATFORM)
+  set sequential_vts {RVT LVT}
+}
 if {[file extension $::env(LAYOUT)] eq ".def"} {
   foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a
                asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeregfile_64x64} {
@@ -28,7 +34,7 @@ if {[file extension $::env(LAYOUT)] eq ".def"} {
   read_db $::env(LAYOUT)
 }
 foreach family {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {RVT LVT SLVT} {
+  foreach vt [expr {$family eq "SEQ" ? $sequential_vts : {RVT LVT SLVT}}] {
     set files [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib*]
     if {[llength $files] != 1} {
       finish FAIL "no single SS Liberty for $family $vt"

@@ -1,61 +1,9 @@
 # =============================================================================
-# davos_ssd.toml  Sign-off configuration of the flat block
+# davos_ssd.toml  Sign-off configuration of the frozen block
 # =============================================================================
-include = "signoff/davos_ssd.limits.toml"
-design  = "design.json"
-patience = 4
+include = ["signoff/davos_ssd.limits.toml", "signoff/davos_ssd.common.toml"]
 
 [files]
 synth = "build/flow/results/asap7/davos_ssd/base/1_synth.v"
 odb   = "build/flow/results/asap7/davos_ssd/closure/6_final.odb"
 gds   = "build/flow/results/asap7/davos_ssd/closure/6_final.gds"
-
-# =============================================================================
-# Modes
-# =============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# =============================================================================
-# Macros
-# =============================================================================
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-# =============================================================================
-# Crossings
-# =============================================================================
-[[crossing]]
-scheme = "synchroniser"
-from   = ["epoch/tick_sync.d*"]
-reason = "the tick toggle of the ts_clk domain, one bit, through sync_2ff"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "ts_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each through a two-flop synchronizer of its domain"
-
-# =============================================================================
-# Scan
-# =============================================================================
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after global placement"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from ts_clk to core_clk registers"

@@ -5,10 +5,20 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The frozen database (closure), the kit-update ECO (eco), or the frozen
+# database on the updated kit (before)
+database=${1:-closure}
 results=build/flow/results/asap7/davos_ssd/base
-final=build/flow/results/asap7/davos_ssd/closure
-spef=${SIGNOFF_OUT:-build/signoff/davos_ssd}/parasitics
-work=build/checks
+final=build/flow/results/asap7/davos_ssd/$database
+case $database in
+  closure) name=davos_ssd;     kit_platform="" ;;
+  eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
+  before)  name=before;        kit_platform=build/kit/asap7
+           final=build/flow/results/asap7/davos_ssd/closure ;;
+  *)       echo "unknown database $database"; exit 1 ;;
+esac
+spef=${SIGNOFF_OUT:-build/signoff/$name}/parasitics
+work=build/checks/$database
 mkdir -p "$work"
 passed=0
 failed=0
@@ -42,9 +52,15 @@ run_check keepouts       layout_check keepouts.py $final/6_final.odb flow/config
 run_check routing_layers layout_check routing_layers.py $final/6_final.odb flow/config.mk
 run_check slvt_share     layout_check slvt_share.py $final/6_final.odb
 
-# Clock tree at SS on the extracted layout after the closure stage
-run_check clock_insertion env LAYOUT=$final/6_final.odb SPEF=$spef/SS.spef \
+# Clock tree at SS on the extracted layout
+run_check clock_insertion env LAYOUT=$final/6_final.odb SPEF=$spef/SS.spef KIT_PLATFORM=$kit_platform \
   openroad -no_init -exit checks/clock_insertion.tcl
+
+# Kit update
+if [ -n "$kit_platform" ]; then
+  run_check kit_update   python3 checks/kit_update.py build/kit
+  run_check banned_cells layout_check banned_cells.py $final/6_final.odb build/kit/banned_cells.txt
+fi
 
 # Scan chains of the final netlist
 run_check scan_chains    python3 checks/scan_chains.py $final/davos_ssd.scan $final/6_final.v
@@ -54,5 +70,5 @@ echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$database: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,148 @@
+# ============================================================================
+# eco.tcl  Kit-update ECO on the frozen routed database
+# ============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/post_route.tcl
+source $::env(FASTROUTE_TCL)
+
+namespace eval ::davos::eco {}
+set block [ord::get_db_block]
+set before [::davos::routed::snapshot]
+
+# ----------------------------------------------------------------------------
+# Banned cells
+# ----------------------------------------------------------------------------
+set banned [dict create]
+set stream [open $::env(KIT_BANNED)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^([A-Za-z0-9_]+)\s+(\S+)$} $line -> name class]} {
+    dict set banned $name $class
+  }
+}
+close $stream
+if {[dict size $banned] == 0} {
+  error "eco: no banned cell read from $::env(KIT_BANNED)"
+}
+
+proc ::davos::eco::legal {name} {
+  expr {[[ord::get_db] findMaster $name] ne "NULL" && [llength [get_lib_cells -quiet */$name]] > 0}
+}
+
+proc ::davos::eco::pins {master} {
+  lsort [lmap mterm [$master getMTerms] {$mterm getName}]
+}
+
+# Legal cell of the same function. An SLVT sequential cell becomes its LVT
+# twin, else RVT, on the same footprint. A fractional drive becomes the
+# narrowest legal drive of the same gate and flavour with the same pins.
+proc ::davos::eco::twin {master} {
+  set name [$master getName]
+  if {[regexp {^(.+)_ASAP7_75t_SL$} $name -> base]} {
+    foreach flavour {L R} {
+      if {[legal ${base}_ASAP7_75t_$flavour]} {
+        return ${base}_ASAP7_75t_$flavour
+      }
+    }
+  }
+  if {[regexp {^([A-Za-z0-9]+)xp(33|67)_ASAP7_75t_(R|L|SL)$} $name -> gate drive flavour]} {
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        set other [$candidate getName]
+        if {![string match ${gate}x*_ASAP7_75t_$flavour $other] || ![legal $other]
+            || [pins $candidate] ne [pins $master]} {
+          continue
+        }
+        if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+          set best $candidate
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [$best getName]
+    }
+  }
+  return ""
+}
+
+set replaced [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $banned $name]} {
+    continue
+  }
+  set new [::davos::eco::twin $master]
+  if {$new eq ""} {
+    error "eco: no legal cell for [$inst getName] ($name)"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  dict incr replaced "[dict get $banned $name] $name -> $new"
+}
+dict for {swap count} $replaced {
+  utl::info FLW 830 "ECO: $count x $swap"
+}
+utl::info FLW 831 "ECO: [tcl::mathop::+ 0 {*}[dict values $replaced]] banned cells replaced."
+
+# ----------------------------------------------------------------------------
+# Updated parasitics
+# ----------------------------------------------------------------------------
+# The frozen wires extracted with the updated rules. One set of rules serves
+# both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_updated.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_updated.spef
+}
+
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+unset_timing_derate
+::davos::clock::report ts_clk
+::davos::routed::trim_clock core_clk $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_MEAN_FLOOR)
+
+set ::clock_tree_built 1
+source $::env(DAVOS_SDC)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 2 -cap_margin 2
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+::davos::routed::legalize $before
+
+# ----------------------------------------------------------------------------
+# Incremental route and fill
+# ----------------------------------------------------------------------------
+set changed [::davos::routed::changed_nets $before]
+utl::info FLW 826 "ECO: [::davos::routed::unwire $changed] wires taken out."
+global_route -end_incremental -allow_congestion
+::davos::routed::route $::env(REPORTS_DIR)/6_eco_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set left {}
+foreach inst [$block getInsts] {
+  if {[dict exists $banned [[$inst getMaster] getName]]} {
+    lappend left [$inst getName]
+  }
+}
+if {[llength $left]} {
+  error "eco: banned cells left: [lrange $left 0 9]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
