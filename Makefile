@@ -154,7 +154,7 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_k
 # ----------------------------------------------------------------------------
 # Synthesis through global placement, then the constraints, macros and
 # supplies are checked on the placed database.
-.PHONY: ci ci-place print-placed-odb report-place picture
+.PHONY: ci ci-place print-placed-odb report-place picture picture-final
 ci:
 	bash tests/ci.sh
 
@@ -173,6 +173,15 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS)/3_place_boxes.txt \
 	  openroad -no_init -threads 1 -exit flow/picture.tcl > $(REPORTS)/3_place_picture.log
 	python3 flow/picture.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
+
+# Pictures of the frozen and ECO databases
+picture-final: closure eco
+	for variant in closure eco; do \
+	  dir=$(WORK)/results/asap7/davos_ssd/$$variant; \
+	  PICTURE_ODB=$$dir/6_final.odb PICTURE_BOXES=$$dir/6_final_boxes.txt \
+	    openroad -no_init -threads 1 -exit flow/picture.tcl > $$dir/6_final_picture.log; \
+	  python3 flow/picture.py $$dir/6_final_boxes.txt $$dir/6_final.png; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off
