@@ -150,6 +150,37 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_k
 	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of the frozen
+# and the ECO database. Each corner takes sign-off's extraction where it
+# exists and the flow's otherwise, so a new extraction, told apart by its
+# size and last lines, builds the views again.
+VIEWS       := build/views
+VIEWS_FILES := flow/views.sh flow/views.tcl checks/pin_order.py \
+               constraints/func.sdc constraints/shift.sdc constraints/pin_order.csv
+extraction   = $(shell for file in $(sort $(wildcard $(1)/*.spef)); do \
+                 echo $$file; stat -c %s $$file; tail -c 4096 $$file; done | sha1sum | cut -c1-16)
+
+frozen_views_key := $(call digest,$(VIEWS_FILES),$(closure_key) $(call extraction,build/signoff/davos_ssd/parasitics))
+eco_views_key    := $(call digest,$(VIEWS_FILES),$(eco_key) $(call extraction,build/signoff/davos_ssd_eco/parasitics))
+
+.PHONY: views views-frozen views-eco
+views: views-frozen views-eco
+views-frozen: $(STAMPS)/views_frozen.$(frozen_views_key)
+views-eco:    $(STAMPS)/views_eco.$(eco_views_key)
+
+$(STAMPS)/views_frozen.$(frozen_views_key): $(STAMPS)/closure.$(closure_key)
+	bash flow/views.sh frozen $(CLOSURE) flow/config.mk build/signoff/davos_ssd/parasitics $(VIEWS)/frozen
+	@rm -f $(STAMPS)/views_frozen.*
+	@touch $@
+
+$(STAMPS)/views_eco.$(eco_views_key): $(STAMPS)/eco.$(eco_key)
+	bash flow/views.sh eco $(ECO) eco/config.mk build/signoff/davos_ssd_eco/parasitics $(VIEWS)/eco
+	@rm -f $(STAMPS)/views_eco.*
+	@touch $@
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 # Synthesis through global placement, then the constraints, macros and

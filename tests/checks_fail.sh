@@ -47,6 +47,7 @@ expect_fail scan_shift_unbalanced 'chains differ by 2 flops' \
   python3 checks/scan_shift.py $cases/scan_unbalanced.v $cases/scan_unbalanced.scan --work $work/shift_unbalanced
 
 expect_fail planned_size   '^logic_cells .*FAIL'               python3 checks/planned_size.py $cases/scan_broken.v 10
+expect_fail pin_order      '^desc_src\[3\] +west M4 .*FAIL'    layout_check pin_order.py      $cases/pin_order_placed.def $cases/pin_order_swapped.csv
 expect_fail banned_cells   '^slvt_sequential DFFHQNx1_ASAP7_75t_SL +1 .*FAIL' \
   layout_check banned_cells.py $cases/banned_flop.def $cases/banned_cells.txt
 expect_fail kit_update     '^rules_M5_capacitance .*FAIL' \
@@ -65,6 +66,7 @@ expect_fail clock_insertion-missing 'FAIL missing layout' \
 expect_fail planned_size-missing 'FAIL missing input' python3 checks/planned_size.py $missing.v
 expect_fail scan_chains-missing 'FAIL missing description' python3 checks/scan_chains.py $missing.scan
 expect_fail kit_update-missing 'FAIL missing input' python3 checks/kit_update.py $missing
+expect_fail pin_order-missing 'FAIL missing input' layout_check pin_order.py $missing.def $cases/pin_order_swapped.csv
 expect_fail banned_cells-missing 'FAIL missing banned list' \
   layout_check banned_cells.py $cases/banned_flop.def $missing.txt
 expect_fail scan_shift-missing 'FAIL missing input' \

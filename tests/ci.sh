@@ -52,6 +52,7 @@ placed_checks() {
   run_layout utilization.py $results/2_1_floorplan.odb
   run_layout aspect.py "$placed"
   run_layout pin_sides.py "$placed"
+  run_layout pin_order.py "$placed" constraints/pin_order.csv
   run_layout macros.py "$placed"
   run_layout keepouts.py "$placed" flow/config.mk
   run_layout routing_layers.py "$placed" flow/config.mk

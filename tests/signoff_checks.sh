@@ -47,6 +47,7 @@ run_check planned_size   python3 checks/planned_size.py $results/1_synth.v
 run_check utilization    layout_check utilization.py $results/2_1_floorplan.odb
 run_check aspect         layout_check aspect.py $final/6_final.odb
 run_check pin_sides      layout_check pin_sides.py $final/6_final.odb
+run_check pin_order      layout_check pin_order.py $final/6_final.odb constraints/pin_order.csv
 run_check macros         layout_check macros.py $final/6_final.odb
 run_check keepouts       layout_check keepouts.py $final/6_final.odb flow/config.mk
 run_check routing_layers layout_check routing_layers.py $final/6_final.odb flow/config.mk
