@@ -259,7 +259,8 @@ proc ::davos::routed::unwire {names} {
 # The router can stop on a pin that it finds no access to between the old
 # wires of an untouched net (DRT-1231). The nets on that pin's cell then lose
 # their wires too, keeping their guides, and the route is run again. The
-# error carries only its code, so the log is read for the pin.
+# error carries only its code, so the log is read for the pin, whose cell
+# name keeps its escaped hierarchy separators.
 proc ::davos::routed::route {drc_report} {
   set block [ord::get_db_block]
   set unwired {}
@@ -270,14 +271,13 @@ proc ::davos::routed::route {drc_report} {
     if {!$failed} {
       break
     }
-    if {$attempt > 4 || $message ne "DRT-1231"} {
+    if {$attempt > 6 || $message ne "DRT-1231"} {
       error $message
     }
     set nets {}
     foreach line [lsearch -all -inline [split $text \n] "*DRT-1231*"] {
-      foreach word [regexp -all -inline {[^ \t'"]+} [string map {\\ ""} $line]] {
-        set inst [$block findInst [file dirname $word]]
-        if {[string first / $word] < 0 || $inst eq "NULL"} {
+      foreach word [regexp -all -inline {[^ \t'"]+} $line] {
+        if {![regexp {^(.+)/[^/]+$} $word -> name] || [set inst [$block findInst $name]] eq "NULL"} {
           continue
         }
         foreach iterm [$inst getITerms] {
