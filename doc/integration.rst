@@ -15,9 +15,11 @@ chip needs around the block.
 2 Pins
 ==============================================================================
 
-The flow writes the pin order of the block, by edge and position, to
-``pin_order.csv`` in the results folder of the flow, with each pin's layer
-and coordinates. The table below summarizes it.
+The pin order of the block is the committed file
+``constraints/pin_order.csv``, and the floorplan places every pin from it.
+Each row gives the edge, the position in the order, the pin, its layer and
+its place in um from the lower left corner of the die. The table below
+summarizes it.
 
 ======  ======  =================================================================
 Edge    Pins    Ports
@@ -75,3 +77,123 @@ carry no signal. The grid inside the block
 is sized for about 7.5 mW for each register file, 90 mW for the twelve. The
 static drop of 3% per rail is the block's own; the chip grid above it must
 stay within its own share, because the drops add.
+
+7 Views
+==============================================================================
+
+``make views`` builds the hand-off views of two databases. The frozen
+database is the one that signed off on the installed kit. The ECO database is
+the same block after the kit-update ECO, and it signs off on the updated kit.
+The views of each are written to ``build/views/frozen`` and
+``build/views/eco``. They are built from the databases and are not kept in
+the repository. ``views.txt`` in each folder lists the files and their sizes,
+the database, the kit, and the Liberty and parasitics read at each corner.
+
+The views of each database are listed below.
+
+====================  ===============================  ================================================
+View                  File                             Built by
+====================  ===============================  ================================================
+Layout                ``davos_ssd.gds``                the final GDS of the flow, copied
+Abstract              ``davos_ssd.lef``                ``write_abstract_lef`` on the database
+Timing models         ``davos_ssd_SS.lib``,            ``write_timing_model``, one session for each
+                      ``davos_ssd_TT.lib``,            corner
+                      ``davos_ssd_FF.lib``
+Netlist               ``davos_ssd.v``                  the final netlist of the flow, copied
+Parasitics            ``davos_ssd_SS.spef``,           the extraction of each corner, copied
+                      ``davos_ssd_TT.spef``,
+                      ``davos_ssd_FF.spef``
+Constraints           ``constraints/func.sdc``,        the committed constraints of each mode, copied
+                      ``constraints/shift.sdc``
+Written constraints   ``davos_ssd_func.sdc``,          ``write_sdc`` after each mode is read on the
+                      ``davos_ssd_shift.sdc``          database at SS
+Pin order             ``pin_order.csv``                the committed pin order, copied
+====================  ===============================  ================================================
+
+7.1 Corners
+------------------------------------------------------------------------------
+
+The Liberty views are written at the three corners of the kit shown below.
+Each reads the LVT, RVT and SLVT libraries of its corner as the flow lists
+them. On the updated kit these are the updated libraries, which hold none of
+the banned cells. The register files have typical Liberty only, which is read
+at every corner, so every figure of a path through a register file is an
+estimate.
+
+======  =======  ===========  ==================================================
+Corner  Supply   Temperature  Used for
+======  =======  ===========  ==================================================
+SS      0.63 V   100 C        setup, insertion delay
+TT      0.70 V   25 C         typical timing
+FF      0.77 V   0 C          hold
+======  =======  ===========  ==================================================
+
+7.2 Abstract
+------------------------------------------------------------------------------
+
+The abstract is a ``CLASS BLOCK`` macro of the die size, 114.372 um by
+169.560 um. It holds every signal pin on its layer and at its place in the
+pin order, and ``VDD`` and ``VSS`` as pins on their M9 straps. Every layer
+that the block uses, M1 to M9 with the threshold implants, is obstructed over
+the whole die, so the chip routes no wire across the block.
+
+7.3 Timing models
+------------------------------------------------------------------------------
+
+Each model is written in an openroad session that loads the Liberty of its
+own corner alone. With several corners loaded, ``write_timing_model`` gives
+every model the slow corner's clock-to-output, and the fast model would then
+hide hold misses at the top. Each
+session reads the database, the parasitics of its corner and the functional
+constraints with ``scan_en`` and ``scan_mode`` held at 0 and the clocks
+propagated. A session stops when its Liberty lacks a cell of the database or
+when its parasitics leave a loaded net unannotated.
+
+The models are read with every input ideal at its pin. The functional
+constraints drive each input, ``core_clk`` and ``ts_clk`` included, with a
+BUFx4, and ``write_timing_model`` counts the delay of that driving cell into
+the arcs. The driver of ``core_clk`` enters every arc of the model. On the
+routed block it moved each clock-to-output by 5.3 ps at SS and 2.6 ps at FF,
+and the check of an input by up to 10 ps. The chip times its own drivers
+into the pin capacitance that the model gives.
+
+The checks of each input against ``core_clk`` or ``ts_clk`` are single
+values, setup always and hold where the constraints keep it. ``scan_en`` and
+``scan_mode`` have no arcs, because they are held at 0. Each output has a clock-to-output table indexed by its load.
+``core_clk`` and ``ts_clk`` carry the earliest and latest arrival at their
+registers (``min_clock_tree_path`` and ``max_clock_tree_path``), which the
+chip's tree uses to balance the block against its neighbours. The port
+delays, loads and derates of the constraints are not part of a model. The
+chip applies its own derates, and a path through a register file must carry
+the 10% of its typical-only Liberty there too.
+
+7.4 Parasitics
+------------------------------------------------------------------------------
+
+Each corner takes the sign-off extraction of that corner. ASAP7 has one set
+of extraction rules, so the three corners share their resistance and
+capacitance. On the updated kit the rules carry the raised capacitance of
+M1 to M7. Where sign-off has not extracted a corner, the final extraction of
+the flow is taken instead, and ``views.txt`` says so.
+
+7.5 Constraints
+------------------------------------------------------------------------------
+
+The committed constraints of the functional and shift modes are handed over
+as they are. They measure the port budgets from the mean clock arrival at the
+registers through the sign-off tool's port-budget procedures, so they must be
+read where those are installed. The written constraints are the same modes
+as read on the database at SS, with each port delay tied to the register
+nearest the mean arrival. They need nothing else and are in ps and fF.
+
+7.6 Pin order
+------------------------------------------------------------------------------
+
+The pin order file gives each pin where it meets the die edge, at its lower
+x on the north and south edges and at its lower y on the west and east
+edges. West and east pins are on M4, 0.192 um deep and 0.024 um wide. North
+and south pins are on M5, 0.024 um wide and 0.192 um deep. The floorplan
+places every pin from the file, and stops when the order that it derives
+from the plan differs from it. The sign-off checks of both databases and the
+view build hold each database to the file: every pin is present, on the
+named edge and layer, within 1 nm of its place, and no pin is extra.

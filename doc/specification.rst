@@ -539,3 +539,37 @@ data 100 ps late here. SLVT cells are at most 28% of the cells. Static IR drop
 is within 3% per rail, with each SRAM at 1.8 mW added to the internal power
 that its Liberty gives (about 5.7 mW with both clocks toggling every cycle),
 so the grid is sized for about 7.5 mW a macro, 90 mW in all.
+
+14 Kit update
+==============================================================================
+
+A late update of the ASAP7 kit is absorbed by ECO on the frozen database, with
+every limit above unchanged. The update bans two classes of cells. The first
+is every cell whose drive is fractional, that is, whose name before the suffix
+``_ASAP7_75t_`` ends in ``xp33`` or ``xp67``, at each of the kit's threshold
+flavours (R, L, SL and SRAM), 39 cells a flavour. Full drives whose names
+contain p33 or p67 after a whole number, such as ``CKINVDCx5p33`` and
+``ICGx2p67DC``, are kept. The second is every SLVT sequential cell, meaning
+every cell with the suffix ``_ASAP7_75t_SL`` whose Liberty entry is a flop, a
+latch or an integrated clock gate. These are the 33 cells of the SLVT
+sequential library and its 9 multi-bit flops. In all 198 cells are banned,
+and the ECO netlist instantiates none of them.
+
+The update also raises wire capacitance, as listed below, in the layer RC that
+the flow estimates with and in the extraction rules that sign-off reads.
+Resistance, vias, M8 and M9 are unchanged.
+
+=========  ===================
+Layers     Capacitance factor
+=========  ===================
+M1 to M3   1.10
+M4 to M7   1.06
+M8, M9     1.00
+=========  ===================
+
+The ECO replaces each banned instance by a legal cell of the same function
+(the LVT twin of an SLVT sequential cell, the narrowest full drive of a
+fractional one), brings ``core_clk`` back into the insertion window of
+section 13 on the updated extraction, repairs setup, hold, slew and
+capacitance at both corners, and routes only the nets that it touched. It
+keeps the logic, ports, pins, pin order and outline of the frozen database.
