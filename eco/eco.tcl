@@ -118,7 +118,7 @@ report_tns
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 ::davos::routed::legalize $before
 
@@ -126,7 +126,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 # Incremental route and fill
 # ----------------------------------------------------------------------------
 set changed [::davos::routed::changed_nets $before]
-utl::info FLW 826 "ECO: [::davos::routed::unwire $changed] wires taken out."
+set neighbours [::davos::routed::neighbour_nets $before 0.5]
+utl::info FLW 826 "ECO: [::davos::routed::unwire $changed] wires taken out, [::davos::routed::unwire $neighbours] of [llength $neighbours] neighbour nets."
 global_route -end_incremental -allow_congestion
 ::davos::routed::route $::env(REPORTS_DIR)/6_eco_drc.rpt
 

@@ -35,11 +35,14 @@ report_tns
 # ----------------------------------------------------------------------------
 # Global routing sees the routed wires as blockages, so its congestion
 # figure is not the router's, and only the changed nets take its guides.
+# Setup is repaired by sizing and flavour swaps alone: a new buffer makes
+# the resizer build the net from its global route, which stopped with
+# RSZ-0074 on a net of the routed database (run r10a).
 set before [::davos::routed::snapshot]
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 ::davos::routed::legalize $before
 
@@ -49,7 +52,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 # Nets on new, moved or resized cells lose their wires and get new guides.
 # Every other net keeps its wires.
 set changed [::davos::routed::changed_nets $before]
-utl::info FLW 826 "Closure: [::davos::routed::unwire $changed] wires taken out."
+set neighbours [::davos::routed::neighbour_nets $before 0.5]
+utl::info FLW 826 "Closure: [::davos::routed::unwire $changed] wires taken out, [::davos::routed::unwire $neighbours] of [llength $neighbours] neighbour nets."
 global_route -end_incremental -allow_congestion
 ::davos::routed::route $::env(REPORTS_DIR)/6_closure_drc.rpt
 
