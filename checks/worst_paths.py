@@ -49,6 +49,18 @@ def table(title, rows, count):
     print(f"  {len(rows)} endpoints, {thin} under 10 ps\n")
 
 
+print("Summary by mode and corner (slack in ps)")
+print(f"  {'mode':<6} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'failing':>8} {'hold WNS':>10} {'TNS':>10} {'failing':>8}")
+for mode in ("func", "shift"):
+    for corner in ("SS", "TT", "FF"):
+        figures = []
+        for side in ("max", "min"):
+            values = [row[0] * 1000 for row in slacks(mode, corner, side)]
+            misses = [value for value in values if value < 0]
+            figures += [f"{min(values):10.1f}", f"{sum(misses):10.1f}", f"{len(misses):8d}"]
+        print(f"  {mode:<6} {corner:<6} {' '.join(figures)}")
+print()
+
 table("Setup, func, SS", slacks("func", "SS", "max"), 10)
 table("Hold, func, FF", slacks("func", "FF", "min"), 10)
 table("Setup, shift, SS", slacks("shift", "SS", "max"), 1)
