@@ -68,6 +68,7 @@ expect_fail scan_chains-missing 'FAIL missing description' python3 checks/scan_c
 expect_fail kit_update-missing 'FAIL missing input' python3 checks/kit_update.py $missing
 expect_fail pin_order-missing 'FAIL missing input' layout_check pin_order.py $missing.def $cases/pin_order_swapped.csv
 expect_fail worst_paths-missing "FAIL missing table" python3 checks/worst_paths.py $missing
+expect_fail signoff_figures-missing "FAIL missing report" python3 checks/signoff_figures.py $missing
 expect_fail banned_cells-missing 'FAIL missing banned list' \
   layout_check banned_cells.py $cases/banned_flop.def $missing.txt
 expect_fail scan_shift-missing 'FAIL missing input' \
