@@ -33,6 +33,23 @@ south   22      ``core_clk`` at the middle, ``core_rst_n``, ``ts_clk``,
                 ``scan_out``
 ======  ======  =================================================================
 
+The delays outside the block that its constraints assume are listed below,
+at SS and counted from the mean arrival of ``core_clk`` at the block's
+registers. The neighbours must stay within them, and the block uses the rest
+of the 943 ps cycle less 28 ps of uncertainty. Every minimum is 0, so hold
+at the ports needs nothing from the neighbours.
+
+=============  =========  ====================  =========================
+Ports          Direction  Outside delay, max    Driver or load assumed
+=============  =========  ====================  =========================
+``desc_*``     in         380 ps                BUFx4_ASAP7_75t_L
+``desc_ready`` out        40% of the period     4 fF
+``verdict_*``  out        470 ps                10 fF
+``ring_in_*``  in         425 ps                BUFx4_ASAP7_75t_L
+``ring_out_*`` out        425 ps                4 fF
+other ports    in, out    40% of their period   BUFx4_ASAP7_75t_L, 4 fF
+=============  =========  ====================  =========================
+
 3 Clocks and resets
 ==============================================================================
 
@@ -42,6 +59,13 @@ to 350 ps at every ingress block, and the block's own tree is held to a mean
 insertion delay of at least 330 ps with no clock pin later than 350 ps at SS,
 so that the budgets hold at the chip within 20 ps. ``ts_clk`` has no port
 paths, and its tree has only the 350 ps cap.
+
+The top balances to the block from the Liberty model of each corner, whose
+``core_clk`` pin carries the earliest and latest arrival at the block's
+registers, or from the SPEF and netlist in a flat run. The figures of both
+databases are in the README. Each input is timed against the mean arrival,
+each output from it, so a top tree that arrives later than 350 ps at the
+block's clock pin eats the budget of every port path one for one.
 
 Both resets are asynchronous at the pins and are synchronized inside the
 block. ``core_rst_n`` must be held low for at least 4 core cycles and
@@ -73,10 +97,12 @@ its results folder.
 
 The supplies ``VDD`` and ``VSS`` are brought out as M9 straps 1.6 um wide at
 a pitch of 19.2 um, one pair of them at the east macro column, and M8 and M9
-carry no signal. The grid inside the block
-is sized for about 7.5 mW for each register file, 90 mW for the twelve. The
-static drop of 3% per rail is the block's own; the chip grid above it must
-stay within its own share, because the drops add.
+carry no signal. Below them the grid has M8 at 10.8 um, M7 at 5.4 um, M5 and
+M6 at 5.4 um and the row rails on M1 and M2. It is sized for about 7.5 mW
+for each register file, 90 mW for the twelve. The static drop of 3% per
+rail is the block's own share, measured with the M9 straps as the sources,
+and the chip grid above them must stay within its own share, because the
+drops add. The measured drop of each database is in the README.
 
 7 Views
 ==============================================================================

@@ -66,8 +66,12 @@ nets on new, moved or resized cells.
   routed again::
 
      [WARNING FLW-0827] Routed edit: attempt 1 stopped on DRT-1231; 3 more wires taken out
+     [INFO DRT-0199]   Number of violations = 2143.
 
-  Each attempt costs a full pass of the router over the block (about 25
+  The second attempt was stopped in its second pass, when the script that
+  restarted the clean build of r10 stopped every process running a
+  closure script, this one included. Whether the retry alone would have
+  routed clean is therefore not known. Each attempt costs a full pass of the router over the block (about 25
   minutes with a second build running), so the nets of every cell within
   0.5 um of a changed cell are now freed with the changed nets from the
   start (commit 055c540), with the retry kept as the fallback.
