@@ -143,7 +143,8 @@ $(STAMPS)/kit.$(kit_key):
 
 $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_key)
 	@mkdir -p $(ECO)
-	@for kind in odb sdc spef; do cp $(CLOSURE)/6_final.$$kind $(ECO)/6_0_routed.$$kind; done
+	@for kind in odb spef; do cp $(CLOSURE)/6_final.$$kind $(ECO)/6_0_routed.$$kind; done
+	@cp $(CLOSURE)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
 	@cp $(CLOSURE)/davos_ssd.scan $(ECO)/davos_ssd.scan
 	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco,$(ORFS_ECO))
 	@rm -f $@

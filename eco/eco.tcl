@@ -125,9 +125,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 # ----------------------------------------------------------------------------
 # Incremental route and fill
 # ----------------------------------------------------------------------------
+# The whole block is routed again on its guides, as in the closure stage,
+# where routing only the touched nets did not converge.
 set changed [::davos::routed::changed_nets $before]
-set neighbours [::davos::routed::neighbour_nets $before 0.5]
-utl::info FLW 826 "ECO: [::davos::routed::unwire $changed] wires taken out, [::davos::routed::unwire $neighbours] of [llength $neighbours] neighbour nets."
+utl::info FLW 826 "ECO: [llength $changed] nets changed, [::davos::routed::unwire [::davos::routed::signal_nets]] signal wires taken out."
 global_route -end_incremental -allow_congestion
 ::davos::routed::route $::env(REPORTS_DIR)/6_eco_drc.rpt
 
