@@ -21,6 +21,12 @@ r08a   806ac33   ECO trial on r05   +12.8     n/a        +10.0      n/a       n/
 r08b   806ac33   ECO on r07, route  n/a       n/a        n/a        n/a       n/a    n/a
 r08c   e3c574e   ECO, grid          n/a       n/a        n/a        n/a       n/a    n/a
 r08    6129b65   ECO, GDS           +3.9      0          +5.5       0         0      11,589
+r09    4866021   final, GDS         +6.65     0          +5.47      0         0      11,587
+r09b   fd70791   closure, route     +14.3     0          +10.0      n/a       n/a    n/a
+r09c   8534f8f   closure, route     +14.3     0          +10.0      n/a       n/a    n/a
+r10a   8bbe87c   closure, repair    -16.14    -85.85     +0.69      n/a       n/a    n/a
+r10b   055c540   closure, route     +10.8     0          +10.0      n/a       1,209  n/a
+r10    78ecd48   @@R10@@
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -34,3 +40,9 @@ flow's final reports, before and after the ECO. r05w is the whole sign-off
 run of the r05 database (its DRC column is the sign-off deck). r08a to r08c
 are ECO attempts that failed or were stopped, described in the r08 record;
 r08a slack and hold are the ECO repair's own, on r05's extraction.
+r09 is the development build of the stage-owned flow; its slack and hold
+are the flow's at global route, and its area the final report's. r09b,
+r09c, r10a and r10b are closure attempts (records r09 and r10); their
+slack and hold are the closure repair's own on the extraction, and the
+DRC column of r10b is the router's count when it stopped improving. r10 is
+the frozen database; its slack and hold are the sign-off command's.
