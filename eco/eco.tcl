@@ -125,10 +125,17 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 # ----------------------------------------------------------------------------
 # Incremental route and fill
 # ----------------------------------------------------------------------------
-# The whole block is routed again on its guides, as in the closure stage,
-# where routing only the touched nets did not converge.
+# The whole block is routed again on its guides. In the closure of the
+# frozen database (run r10) routing only the touched nets and their
+# neighbours left 1209 router violations against the kept wires.
 set changed [::davos::routed::changed_nets $before]
-utl::info FLW 826 "ECO: [llength $changed] nets changed, [::davos::routed::unwire [::davos::routed::signal_nets]] signal wires taken out."
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+    lappend signal_nets [$net getName]
+  }
+}
+utl::info FLW 826 "ECO: [llength $changed] nets changed, [::davos::routed::unwire $signal_nets] signal wires taken out."
 global_route -end_incremental -allow_congestion
 ::davos::routed::route $::env(REPORTS_DIR)/6_eco_drc.rpt
 

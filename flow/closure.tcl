@@ -49,13 +49,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 # ----------------------------------------------------------------------------
 # Incremental route and fill
 # ----------------------------------------------------------------------------
-# Nets on new, moved or resized cells get new guides, and the whole block
-# is then routed again on its guides. Routing only the touched nets and
-# their neighbours (run r10) stopped twice on DRT-1231 at untouched pins and
-# then left 1209 spacing and short violations against the kept wires, which
-# the router no longer worked on after its fifth pass.
+# Nets on new, moved or resized cells lose their wires and get new guides.
+# Every other net keeps its wires.
 set changed [::davos::routed::changed_nets $before]
-utl::info FLW 826 "Closure: [llength $changed] nets changed, [::davos::routed::unwire [::davos::routed::signal_nets]] signal wires taken out."
+set neighbours [::davos::routed::neighbour_nets $before 0.5]
+utl::info FLW 826 "Closure: [::davos::routed::unwire $changed] wires taken out, [::davos::routed::unwire $neighbours] of [llength $neighbours] neighbour nets."
 global_route -end_incremental -allow_congestion
 ::davos::routed::route $::env(REPORTS_DIR)/6_closure_drc.rpt
 

@@ -240,15 +240,53 @@ proc ::davos::routed::changed_nets {before} {
   return [dict keys $changed]
 }
 
-# Every signal net, for a route of the whole block on its guides
-proc ::davos::routed::signal_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend names [$net getName]
+# Signal nets on cells within halo_um of a changed cell. The router finds
+# the pins of such neighbours blocked by their own old wires (DRT-1231), so
+# their nets are routed again with the changed ones. Clock nets keep their
+# wires, so that the trimmed tree stays as measured.
+proc ::davos::routed::neighbour_nets {before halo_um} {
+  set block [ord::get_db_block]
+  set halo [::davos::dbu $halo_um]
+  set bucket [::davos::dbu 10.0]
+  set areas [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend areas $i,$j $area
+      }
     }
   }
-  return $names
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]
+    if {![dict exists $areas $key]} {
+      continue
+    }
+    foreach area [dict get $areas $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+  return [dict keys $nets]
 }
 
 proc ::davos::routed::unwire {names} {
