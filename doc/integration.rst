@@ -223,3 +223,17 @@ places every pin from the file, and stops when the order that it derives
 from the plan differs from it. The sign-off checks of both databases and the
 view build hold each database to the file: every pin is present, on the
 named edge and layer, within 1 nm of its place, and no pin is extra.
+
+8 Frozen and ECO databases
+==============================================================================
+
+The frozen database is signed off on the installed kit, and its views are
+the ones to integrate now. The ECO database absorbs the late kit update
+(the specification, section 14) and is not built yet. On the updated kit
+the frozen database holds 248 banned hold buffers (``HB4xp67_ASAP7_75t_R``)
+and one net over the slew limit, and its clock arrives later by about 4 ps
+in the mean at SS. The ECO keeps the logic, ports, pins, pin order and
+outline, so its abstract and pin order equal the frozen ones. Its timing
+models, netlist, SPEF and cell list will differ by the replaced cells, the
+resized cells and the new hold buffers, and the top must take its clock
+arrival from the ECO's own models.

@@ -64,6 +64,11 @@ proc ::davos::eco::twin {master} {
     if {$best ne ""} {
       return [$best getName]
     }
+    # The update leaves no drive of the hold delay cells (HB1 to HB4), so
+    # they become plain buffers and the hold repair adds what delay is lost.
+    if {[string match HB* $gate] && [legal BUFx2_ASAP7_75t_$flavour]} {
+      return BUFx2_ASAP7_75t_$flavour
+    }
   }
   return ""
 }

@@ -25,8 +25,9 @@ r09    4866021   final, GDS         +6.65     0          +5.47      0         0 
 r09b   fd70791   closure, route     +14.3     0          +10.0      n/a       n/a    n/a
 r09c   8534f8f   closure, route     +14.3     0          +10.0      n/a       n/a    n/a
 r10a   8bbe87c   closure, repair    -16.14    -85.85     +0.69      n/a       n/a    n/a
-r10b   055c540   closure, route     +10.8     0          +10.0      n/a       1,209  n/a
-r10    78ecd48   @@R10@@
+r10    055c540   closure, GDS       +16.7     0          +7.5       n/a       1,209  11,593
+r10c   78ecd48   closure, route     n/a       n/a        n/a        n/a       n/a    n/a
+r11    78ecd48   frozen, new kit    +5.3      0          +5.6       n/a       0      11,593
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -42,7 +43,11 @@ are ECO attempts that failed or were stopped, described in the r08 record;
 r08a slack and hold are the ECO repair's own, on r05's extraction.
 r09 is the development build of the stage-owned flow; its slack and hold
 are the flow's at global route, and its area the final report's. r09b,
-r09c, r10a and r10b are closure attempts (records r09 and r10); their
-slack and hold are the closure repair's own on the extraction, and the
-DRC column of r10b is the router's count when it stopped improving. r10 is
-the frozen database; its slack and hold are the sign-off command's.
+r09c, r10a and r10c are closure attempts that failed or were stopped
+(records r09 and r10); their slack and hold are the closure repair's own
+on the extraction. r10 is the frozen database; its slack and hold are the
+sign-off command's, its DRC column the router's own count (sign-off's
+routing rules and DRC deck pass), and its area the closure's final report.
+r11 is the frozen database timed on the updated kit, with sign-off's slack
+(paths through the 248 banned cells, which have no Liberty there, are not
+timed) and its routing-rule count.
