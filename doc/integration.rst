@@ -39,16 +39,16 @@ registers. The neighbours must stay within them, and the block uses the rest
 of the 943 ps cycle less 28 ps of uncertainty. Every minimum is 0, so hold
 at the ports needs nothing from the neighbours.
 
-=============  =========  ====================  =========================
-Ports          Direction  Outside delay, max    Driver or load assumed
-=============  =========  ====================  =========================
-``desc_*``     in         380 ps                BUFx4_ASAP7_75t_L
-``desc_ready`` out        40% of the period     4 fF
-``verdict_*``  out        470 ps                10 fF
-``ring_in_*``  in         425 ps                BUFx4_ASAP7_75t_L
-``ring_out_*`` out        425 ps                4 fF
-other ports    in, out    40% of their period   BUFx4_ASAP7_75t_L, 4 fF
-=============  =========  ====================  =========================
+==============  =========  ====================  =========================
+Ports           Direction  Outside delay, max    Driver or load assumed
+==============  =========  ====================  =========================
+``desc_*``      in         380 ps                BUFx4_ASAP7_75t_L
+``desc_ready``  out        40% of the period     4 fF
+``verdict_*``   out        470 ps                10 fF
+``ring_in_*``   in         425 ps                BUFx4_ASAP7_75t_L
+``ring_out_*``  out        425 ps                4 fF
+other ports     in, out    40% of their period   BUFx4_ASAP7_75t_L, 4 fF
+==============  =========  ====================  =========================
 
 3 Clocks and resets
 ==============================================================================
