@@ -18,22 +18,23 @@ for folder in sys.argv[1:]:
 
 names = [os.path.basename(os.path.normpath(folder)) for folder in sys.argv[1:]]
 width = max(16, *(len(name) for name in names))
-print(f"{'figure':<36}" + "".join(f"{name:>{width + 2}}" for name in names))
-keys = []
-for report in reports:
-    for key in report.get("figures", {}):
-        if key not in keys:
-            keys.append(key)
-for key in keys:
-    values = [report.get("figures", {}).get(key, "") for report in reports]
-    print(f"{key:<36}" + "".join(f"{str(value):>{width + 2}}" for value in values))
+
+
+def row(label, values):
+    print(f"{label:<36}" + "".join(f"{str(value):>{width + 2}}" for value in values))
+
+
+def union(field):
+    keys = []
+    for report in reports:
+        keys += [key for key in report.get(field, {}) if key not in keys]
+    return keys
+
+
+row("figure", names)
+for key in union("figures"):
+    row(key, [report.get("figures", {}).get(key, "") for report in reports])
 print()
-checks = []
-for report in reports:
-    for key in report.get("checks", {}):
-        if key not in checks:
-            checks.append(key)
-for key in checks:
-    values = [report.get("checks", {}).get(key, {}).get("status", "not run") for report in reports]
-    print(f"{key:<36}" + "".join(f"{value:>{width + 2}}" for value in values))
-print(f"{'verdict':<36}" + "".join(f"{report.get('verdict', ''):>{width + 2}}" for report in reports))
+for key in union("checks"):
+    row(key, [report.get("checks", {}).get(key, {}).get("status", "not run") for report in reports])
+row("verdict", [report.get("verdict", "") for report in reports])
