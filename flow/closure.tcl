@@ -39,9 +39,14 @@ report_tns
 # the resizer build the net from its global route, which stopped with
 # RSZ-0074 on a net of the routed database (run r10a).
 set before [::davos::routed::snapshot]
+# The cell-use plan holds here as in the flow's own repairs, which apply it
+# at each stage; without it the hold repair took fractional delay cells
+# (run r10). Slew is repaired with the flow's margin, since a 2% margin
+# left a 308 ps net against the 320 ps limit (run r10).
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 2 -cap_margin 2
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 2
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 ::davos::routed::legalize $before
