@@ -123,13 +123,15 @@ $(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
 # ----------------------------------------------------------------------------
 # The updated kit is built from the installed one under build/kit. The ECO
 # starts from a copy of the frozen database (the closure stage's 6_final) in
-# a flow variant of its own, on the updated kit.
+# a flow variant of its own, on the updated kit: the banned cells are
+# replaced in a session without Liberty (eco/replace.tcl), then eco/eco.tcl
+# times, repairs and routes.
 KIT      := build/kit
 ECO      := $(WORK)/results/asap7/davos_ssd/eco
 ORFS_ECO  = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/eco/config.mk,$(ORFS))
 
 kit_key  := $(call digest,eco/kit.py,)
-eco_key  := $(call digest,eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
+eco_key  := $(call digest,eco/replace.tcl eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
 
 .PHONY: kit eco
 kit: $(STAMPS)/kit.$(kit_key)
@@ -146,6 +148,8 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_k
 	@for kind in odb spef; do cp $(CLOSURE)/6_final.$$kind $(ECO)/6_0_routed.$$kind; done
 	@cp $(CLOSURE)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
 	@cp $(CLOSURE)/davos_ssd.scan $(ECO)/davos_ssd.scan
+	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/replace.tcl RUN_LOG_NAME_STEM=6_eco_replace,$(ORFS_ECO))
+	@rm -f $@
 	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco,$(ORFS_ECO))
 	@rm -f $@
 	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))

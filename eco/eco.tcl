@@ -2,19 +2,17 @@
 # eco.tcl  Kit-update ECO on the frozen routed database
 # ============================================================================
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+load_design 6_0_replaced.odb 6_0_routed.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/post_route.tcl
 source $::env(FASTROUTE_TCL)
 
-namespace eval ::davos::eco {}
 set block [ord::get_db_block]
-set before [::davos::routed::snapshot]
 
-# ----------------------------------------------------------------------------
-# Banned cells
-# ----------------------------------------------------------------------------
+# The banned cells were replaced by eco/replace.tcl. The replaced cells
+# count as new, so that legalization may move them and their nets are
+# routed again.
 set banned [dict create]
 set stream [open $::env(KIT_BANNED)]
 foreach line [split [read $stream] \n] {
@@ -26,71 +24,14 @@ close $stream
 if {[dict size $banned] == 0} {
   error "eco: no banned cell read from $::env(KIT_BANNED)"
 }
-
-proc ::davos::eco::legal {name} {
-  expr {[[ord::get_db] findMaster $name] ne "NULL" && [llength [get_lib_cells -quiet */$name]] > 0}
+set before [::davos::routed::snapshot]
+set stream [open $::env(RESULTS_DIR)/6_0_replaced.txt]
+set replaced [lsearch -all -inline -not [split [read $stream] \n] ""]
+close $stream
+foreach name $replaced {
+  dict unset before $name
 }
-
-proc ::davos::eco::pins {master} {
-  lsort [lmap mterm [$master getMTerms] {$mterm getName}]
-}
-
-# Legal cell of the same function. An SLVT sequential cell becomes its LVT
-# twin, else RVT, on the same footprint. A fractional drive becomes the
-# narrowest legal drive of the same gate and flavour with the same pins.
-proc ::davos::eco::twin {master} {
-  set name [$master getName]
-  if {[regexp {^(.+)_ASAP7_75t_SL$} $name -> base]} {
-    foreach flavour {L R} {
-      if {[legal ${base}_ASAP7_75t_$flavour]} {
-        return ${base}_ASAP7_75t_$flavour
-      }
-    }
-  }
-  if {[regexp {^([A-Za-z0-9]+)xp(33|67)_ASAP7_75t_(R|L|SL)$} $name -> gate drive flavour]} {
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach candidate [$lib getMasters] {
-        set other [$candidate getName]
-        if {![string match ${gate}x*_ASAP7_75t_$flavour $other] || ![legal $other]
-            || [pins $candidate] ne [pins $master]} {
-          continue
-        }
-        if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
-          set best $candidate
-        }
-      }
-    }
-    if {$best ne ""} {
-      return [$best getName]
-    }
-    # The update leaves no drive of the hold delay cells (HB1 to HB4), so
-    # they become plain buffers and the hold repair adds what delay is lost.
-    if {[string match HB* $gate] && [legal BUFx2_ASAP7_75t_$flavour]} {
-      return BUFx2_ASAP7_75t_$flavour
-    }
-  }
-  return ""
-}
-
-set replaced [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {![dict exists $banned $name]} {
-    continue
-  }
-  set new [::davos::eco::twin $master]
-  if {$new eq ""} {
-    error "eco: no legal cell for [$inst getName] ($name)"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $new]
-  dict incr replaced "[dict get $banned $name] $name -> $new"
-}
-dict for {swap count} $replaced {
-  utl::info FLW 830 "ECO: $count x $swap"
-}
-utl::info FLW 831 "ECO: [tcl::mathop::+ 0 {*}[dict values $replaced]] banned cells replaced."
+utl::info FLW 832 "ECO: [llength $replaced] replaced cells read."
 
 # ----------------------------------------------------------------------------
 # Updated parasitics
