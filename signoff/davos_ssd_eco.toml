@@ -5,7 +5,7 @@ include = ["signoff/davos_ssd.limits.toml", "signoff/davos_ssd.common.toml"]
 
 # -D database=closure times the frozen database on the updated kit.
 [vars]
-database = "eco"
+database = "eco_final"
 
 [files]
 synth = "build/flow/results/asap7/davos_ssd/base/1_synth.v"

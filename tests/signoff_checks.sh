@@ -12,7 +12,8 @@ results=build/flow/results/asap7/davos_ssd/base
 final=build/flow/results/asap7/davos_ssd/$database
 case $database in
   closure) name=davos_ssd;     kit_platform="" ;;
-  eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
+  eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7
+           final=build/flow/results/asap7/davos_ssd/eco_final ;;
   before)  name=before;        kit_platform=build/kit/asap7
            final=build/flow/results/asap7/davos_ssd/closure ;;
   *)       echo "unknown database $database"; exit 1 ;;

@@ -1,0 +1,83 @@
+# ============================================================================
+# final.tcl  Kit-update ECO, last step: repair on the ECO's own routed wires
+# ============================================================================
+# eco.tcl repairs on the frozen wires, then routes the whole block again on
+# its guides. The new wires moved setup: on the r10 frozen database the
+# watch-table write data went from +9.1 ps (flow, before the route) to
+# -22.7 ps at SS (sign-off, run r12). This step times the routed ECO
+# database on its own extraction (the updated rules, written by the ECO's
+# final report), repairs by flavour swaps, sizing and pin swaps, adds hold
+# buffers where needed, and routes only the nets that it touched and their
+# neighbours'.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/post_route.tcl
+source $::env(FASTROUTE_TCL)
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+}
+# The route of eco.tcl rewired the clock nets too, so the window is
+# measured again and trimmed if it was left.
+unset_timing_derate
+::davos::clock::report ts_clk
+::davos::routed::trim_clock core_clk $::env(ECO_CLOCK_LATEST) $::env(ECO_CLOCK_MEAN_FLOOR)
+set ::clock_tree_built 1
+source $::env(DAVOS_SDC)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# No new buffer on a setup path: the resizer would build its net from a
+# global route (RSZ-0074, run r10a). Flavour swaps and sizing keep the
+# wiring or change it only at the cell.
+set_dont_use $::env(DONT_USE_CELLS)
+set before [::davos::routed::snapshot]
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 2
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "vt_swap,sizeup,swap" -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+::davos::routed::legalize $before
+
+# ----------------------------------------------------------------------------
+# Incremental route and fill
+# ----------------------------------------------------------------------------
+set changed [::davos::routed::changed_nets $before]
+set neighbours [::davos::routed::neighbour_nets $before 0.5]
+utl::info FLW 833 "ECO final: [::davos::routed::unwire $changed] wires taken out, [::davos::routed::unwire $neighbours] of [llength $neighbours] neighbour nets."
+global_route -end_incremental -allow_congestion
+::davos::routed::route $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set banned [dict create]
+set stream [open $::env(KIT_BANNED)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^([A-Za-z0-9_]+)\s+(\S+)$} $line -> name class]} {
+    dict set banned $name $class
+  }
+}
+close $stream
+set left {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $banned [[$inst getMaster] getName]]} {
+    lappend left [$inst getName]
+  }
+}
+if {[dict size $banned] == 0 || [llength $left]} {
+  error "eco final: banned cells left or no banned list read: [lrange $left 0 9]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
