@@ -28,6 +28,12 @@ r10a   8bbe87c   closure, repair    -16.14    -85.85     +0.69      n/a       n/
 r10    055c540   closure, GDS       +16.7     0          +7.5       n/a       1,209  11,593
 r10c   78ecd48   closure, route     n/a       n/a        n/a        n/a       n/a    n/a
 r11    78ecd48   frozen, new kit    +5.3      0          +5.6       n/a       0      11,593
+r12a   a3f213c   ECO on r10, swap   n/a       n/a        n/a        n/a       n/a    n/a
+r12    cafbb3d   ECO on r10, route  -22.7     -162.6     +7.3       n/a       0      11,590
+r12b   fa2e13f   ECO last step      n/a       n/a        n/a        n/a       n/a    n/a
+r13    cafbb3d   frozen, GDS        +23.1     0          +9.1       n/a       0      11,577
+r13    cafbb3d   frozen, new kit    +8.0      0          +9.1       n/a       0      11,577
+r13    fa2e13f   ECO, GDS           @E_WNS@     @E_TNS@          @E_HOLDR@      n/a       @E_DRC@      @E_AREA@
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -51,3 +57,9 @@ routing rules and DRC deck pass), and its area the closure's final report.
 r11 is the frozen database timed on the updated kit, with sign-off's slack
 (paths through the 248 banned cells, which have no Liberty there, are not
 timed) and its routing-rule count.
+r12a to r12b are the ECO on the r10 frozen database (record r12): r12a
+stopped in its first swap, r12 is sign-off's reading of its routed
+database, and r12b, its last step, was killed for want of memory. r13 is
+release 1.0 (record r13): the frozen database, the same database timed on
+the updated kit, and the ECO database, each with sign-off's slack and
+routing-rule count, and the final report's area.
