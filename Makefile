@@ -125,8 +125,10 @@ $(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
 # starts from a copy of the frozen database (the closure stage's 6_final) in
 # a flow variant of its own, on the updated kit: the banned cells are
 # replaced in a session without Liberty (eco/replace.tcl), then eco/eco.tcl
-# times, repairs and routes the block again on its guides (make eco-route),
-# and eco/final.tcl repairs on those new wires (make eco, the ECO database).
+# times, repairs and routes the block again on its guides: make eco, the ECO
+# database. Where that route leaves a timing miss, as on the r10 frozen
+# database (run r12), eco/final.tcl repairs on the new wires in a variant of
+# its own (make eco-final); sign-off then reads it with -D database=eco_final.
 KIT      := build/kit
 ECO      := $(WORK)/results/asap7/davos_ssd/eco
 ECO_FINAL := $(WORK)/results/asap7/davos_ssd/eco_final
@@ -136,10 +138,10 @@ kit_key  := $(call digest,eco/kit.py,)
 eco_key  := $(call digest,eco/replace.tcl eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
 eco_final_key := $(call digest,eco/final.tcl,$(eco_key))
 
-.PHONY: kit eco eco-route
+.PHONY: kit eco eco-final
 kit: $(STAMPS)/kit.$(kit_key)
-eco-route: $(STAMPS)/eco.$(eco_key)
-eco: $(STAMPS)/eco_final.$(eco_final_key)
+eco: $(STAMPS)/eco.$(eco_key)
+eco-final: $(STAMPS)/eco_final.$(eco_final_key)
 
 $(STAMPS)/kit.$(kit_key):
 	@mkdir -p $(STAMPS)
@@ -158,8 +160,8 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_k
 	@rm -f $@
 	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
 
-# Last step: repair on the ECO's own routed wires and route what it touched,
-# in a flow variant of its own. Its 6_final is the ECO database.
+# Optional last step: repair on the ECO's own routed wires and route what
+# it touched, in a flow variant of its own.
 $(STAMPS)/eco_final.$(eco_final_key): $(STAMPS)/eco.$(eco_key)
 	@mkdir -p $(ECO_FINAL)
 	@for kind in odb spef; do cp $(ECO)/6_final.$$kind $(ECO_FINAL)/6_0_routed.$$kind; done
@@ -183,7 +185,7 @@ extraction   = $(shell for file in $(sort $(wildcard $(1)/*.spef)); do \
                  echo $$file; stat -c %s $$file; tail -c 4096 $$file; done | sha1sum | cut -c1-16)
 
 frozen_views_key := $(call digest,$(VIEWS_FILES),$(closure_key) $(call extraction,build/signoff/davos_ssd/parasitics))
-eco_views_key    := $(call digest,$(VIEWS_FILES),$(eco_final_key) $(call extraction,build/signoff/davos_ssd_eco/parasitics))
+eco_views_key    := $(call digest,$(VIEWS_FILES),$(eco_key) $(call extraction,build/signoff/davos_ssd_eco/parasitics))
 
 .PHONY: views views-frozen views-eco
 views: views-frozen views-eco
@@ -195,8 +197,8 @@ $(STAMPS)/views_frozen.$(frozen_views_key): $(STAMPS)/closure.$(closure_key)
 	@rm -f $(STAMPS)/views_frozen.*
 	@touch $@
 
-$(STAMPS)/views_eco.$(eco_views_key): $(STAMPS)/eco_final.$(eco_final_key)
-	bash flow/views.sh eco $(ECO_FINAL) eco/config.mk build/signoff/davos_ssd_eco/parasitics $(VIEWS)/eco
+$(STAMPS)/views_eco.$(eco_views_key): $(STAMPS)/eco.$(eco_key)
+	bash flow/views.sh eco $(ECO) eco/config.mk build/signoff/davos_ssd_eco/parasitics $(VIEWS)/eco
 	@rm -f $(STAMPS)/views_eco.*
 	@touch $@
 
@@ -227,7 +229,7 @@ picture: place
 
 # Pictures of the frozen and ECO databases
 picture-final: closure eco
-	for variant in closure eco_final; do \
+	for variant in closure eco; do \
 	  dir=$(WORK)/results/asap7/davos_ssd/$$variant; \
 	  PICTURE_ODB=$$dir/6_final.odb PICTURE_BOXES=$$dir/6_final_boxes.txt \
 	    openroad -no_init -threads 1 -exit flow/picture.tcl > $$dir/6_final_picture.log; \

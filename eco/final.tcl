@@ -1,6 +1,7 @@
 # ============================================================================
 # final.tcl  Kit-update ECO, last step: repair on the ECO's own routed wires
 # ============================================================================
+# Optional (make eco-final): for an ECO whose route leaves a timing miss.
 # eco.tcl repairs on the frozen wires, then routes the whole block again on
 # its guides. The new wires moved setup: on the r10 frozen database the
 # watch-table write data went from +9.1 ps (flow, before the route) to

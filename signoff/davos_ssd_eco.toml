@@ -3,9 +3,10 @@
 # =============================================================================
 include = ["signoff/davos_ssd.limits.toml", "signoff/davos_ssd.common.toml"]
 
-# -D database=closure times the frozen database on the updated kit.
+# -D database=closure times the frozen database on the updated kit, and
+# -D database=eco_final reads the ECO's optional last step (make eco-final).
 [vars]
-database = "eco_final"
+database = "eco"
 
 [files]
 synth = "build/flow/results/asap7/davos_ssd/base/1_synth.v"
