@@ -227,13 +227,34 @@ named edge and layer, within 1 nm of its place, and no pin is extra.
 8 Frozen and ECO databases
 ==============================================================================
 
-The frozen database is signed off on the installed kit, and its views are
-the ones to integrate now. The ECO database absorbs the late kit update
-(the specification, section 14) and is not built yet. On the updated kit
-the frozen database holds 248 banned hold buffers (``HB4xp67_ASAP7_75t_R``)
-and one net over the slew limit, and its clock arrives later by about 4 ps
-in the mean at SS. The ECO keeps the logic, ports, pins, pin order and
-outline, so its abstract and pin order equal the frozen ones. Its timing
-models, netlist, SPEF and cell list will differ by the replaced cells, the
-resized cells and the new hold buffers, and the top must take its clock
-arrival from the ECO's own models.
+Release 1.0 hands over two signed-off databases of the same block. The
+frozen database signs off on the installed kit, and its views are the ones
+to integrate while the chip uses that kit. The ECO database absorbs the late
+kit update (the specification, section 14) and signs off on the updated
+kit; its views replace the frozen ones when the chip moves to the update.
+Both come from run r13.
+
+The ECO keeps the logic, ports, pins, pin order and outline of the frozen
+database, and sign-off's frozen check holds it to that, so the abstract, the
+port list and the pin order file are the same for both. What differs:
+
+- Netlist. The ECO adds 100 hold buffers and swaps 15 clock-tree cells to a
+  faster flavour (sign-off's frozen check: 100 cells added, 0 removed, 15
+  resized, 0 moved). The frozen database holds none of the banned cells,
+  so none was replaced.
+- Wires. The ECO routed the whole block again on its guides (sign-off's
+  frozen check counts 29,539 nets rerouted against the frozen database).
+  The extraction carries the raised capacitance of M1 to M7.
+- Clock. ``core_clk`` at SS, as the own check measures it at the
+  registers, moves from 315.0 to 346.5 ps (mean 333.6 ps) in the frozen
+  database to 318.4 to 347.6 ps (mean 333.5 ps) in the ECO database. The
+  timing models give the tree as 275.4 to 326.9 ps (frozen) and 279.3 to
+  327.4 ps (ECO) at SS, and the top balances to the models of the database
+  that it integrates.
+- Timing, power and drop: setup at SS +23.1 ps (frozen) and +8.3 ps
+  (ECO), hold at FF +9.1 ps and +6.3 ps, power 120.0 mW and 120.2 mW,
+  static drop 1.33% and 1.53% against 1.31% and 1.47%.
+
+On the updated kit the frozen database itself would miss the insertion cap:
+12 registers are clocked later than 350 ps at SS (up to 350.9 ps), which
+the ECO's clock trim brings back.

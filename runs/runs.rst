@@ -33,7 +33,8 @@ r12    cafbb3d   ECO on r10, route  -22.7     -162.6     +7.3       n/a       0 
 r12b   fa2e13f   ECO last step      n/a       n/a        n/a        n/a       n/a    n/a
 r13    cafbb3d   frozen, GDS        +23.1     0          +9.1       n/a       0      11,577
 r13    cafbb3d   frozen, new kit    +8.0      0          +9.1       n/a       0      11,577
-r13    fa2e13f   ECO, GDS           @E_WNS@     @E_TNS@          @E_HOLDR@      n/a       @E_DRC@      @E_AREA@
+r13    cafbb3d   ECO, GDS           +8.3      0          +6.3       n/a       0      11,585
+r13b   fa2e13f   ECO last step      n/a       n/a        n/a        n/a       n/a    n/a
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -62,4 +63,5 @@ stopped in its first swap, r12 is sign-off's reading of its routed
 database, and r12b, its last step, was killed for want of memory. r13 is
 release 1.0 (record r13): the frozen database, the same database timed on
 the updated kit, and the ECO database, each with sign-off's slack and
-routing-rule count, and the final report's area.
+routing-rule count, and the final report's area; r13b, the optional last
+step on r13's ECO, was stopped in its route.
