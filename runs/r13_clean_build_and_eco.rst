@@ -18,8 +18,18 @@ its sign-off of the ECO failed for want of that step's database (``eco: 3
 passed, 11 failed``). The ECO's route passed sign-off on its own (below), so
 commit 2ad1c86 made the route the ECO database again and the last step
 optional (``make eco-final``), and the ECO was signed off by hand on the
-same build. The invocation took 12,964 s (3 h 36
-min), its ECO sign-off included.
+same build. The invocation took 12,964 s (3 h 36 min), its ECO sign-off
+included. Later, at commit 2755bc8, ``make signoff SIGNOFF_ARGS=-j 8`` on
+the same build found every stage built and ran the two sign-offs and the
+own checks in 1,364 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS davos_ssd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   closure: 12 passed, 0 failed
+   SIGNOFF PASS davos_ssd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco: 14 passed, 0 failed
+   make signoff rc=0 elapsed 1364 s
 
 Stage times (seconds):
 
@@ -104,9 +114,11 @@ Timing read from sign-off's tables (``checks/worst_paths.py``):
      shift  TT         1710.9        0.0        0       14.3        0.0        0
      shift  FF         1764.0        0.0        0        9.1        0.0        0
 
-The ten worst setup paths at SS run to the watch table's tag memory, nine of
-them from ``ring/threshold[0]`` (23.1 to 27.6 ps), and one from
-``desc_valid`` to a clock gate of a source hash unit (24.2 ps). The ten
+Eight of the ten worst setup paths at SS run from ``ring/threshold[0]``
+through the minimum stage to the watch table's tag memory (23.1 to 27.6
+ps), one from ``desc_valid`` to a clock gate of a source hash unit (24.2
+ps) and one from ``ingress_stage/update_source[82]`` to
+``watch/forward_stored`` (25.9 ps). The ten
 worst hold paths at FF are register to register, 9.1 to 9.5 ps, in the
 pair hash units, the ingress stage's carry pipeline, the watch table and
 the ring; 36 endpoints are under 10 ps, the flow's hold margin. Shift mode
