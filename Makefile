@@ -64,6 +64,15 @@ define run_stage
 	@touch $@
 endef
 
+# Copy a routed database into a flow variant as its 6_0_routed start: the
+# database, its extraction, the named SDC and the scan chain file.
+define routed_start
+	@mkdir -p $(2)
+	@for kind in odb spef; do cp $(1)/6_final.$$kind $(2)/6_0_routed.$$kind; done
+	@cp $(1)/$(3) $(2)/6_0_routed.sdc
+	@cp $(1)/davos_ssd.scan $(2)/davos_ssd.scan
+endef
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -111,9 +120,7 @@ $(STAMPS)/final.$(final_key): $(STAMPS)/route.$(route_key)
 # its own, so the routed database stays as the flow wrote it. Its finish
 # writes the signed-off 6_final views there.
 $(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
-	@mkdir -p $(CLOSURE)
-	@for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(CLOSURE)/6_0_routed.$$kind; done
-	@cp $(RESULTS)/davos_ssd.scan $(CLOSURE)/davos_ssd.scan
+	$(call routed_start,$(RESULTS),$(CLOSURE),6_final.sdc)
 	$(call run_stage,closure,FLOW_VARIANT=closure run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_closure)
 	@rm -f $@
 	$(call run_stage,closure,FLOW_VARIANT=closure do-6_report do-gds)
@@ -150,10 +157,7 @@ $(STAMPS)/kit.$(kit_key):
 	@touch $@
 
 $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_key)
-	@mkdir -p $(ECO)
-	@for kind in odb spef; do cp $(CLOSURE)/6_final.$$kind $(ECO)/6_0_routed.$$kind; done
-	@cp $(CLOSURE)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
-	@cp $(CLOSURE)/davos_ssd.scan $(ECO)/davos_ssd.scan
+	$(call routed_start,$(CLOSURE),$(ECO),6_1_fill.sdc)
 	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/replace.tcl RUN_LOG_NAME_STEM=6_eco_replace,$(ORFS_ECO))
 	@rm -f $@
 	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco,$(ORFS_ECO))
@@ -163,10 +167,7 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_k
 # Optional last step: repair on the ECO's own routed wires and route what
 # it touched, in a flow variant of its own.
 $(STAMPS)/eco_final.$(eco_final_key): $(STAMPS)/eco.$(eco_key)
-	@mkdir -p $(ECO_FINAL)
-	@for kind in odb spef; do cp $(ECO)/6_final.$$kind $(ECO_FINAL)/6_0_routed.$$kind; done
-	@cp $(ECO)/6_1_fill.sdc $(ECO_FINAL)/6_0_routed.sdc
-	@cp $(ECO)/davos_ssd.scan $(ECO_FINAL)/davos_ssd.scan
+	$(call routed_start,$(ECO),$(ECO_FINAL),6_1_fill.sdc)
 	$(call run_stage,eco_final,FLOW_VARIANT=eco_final run RUN_SCRIPT=$(CURDIR)/eco/final.tcl RUN_LOG_NAME_STEM=6_eco_final,$(ORFS_ECO))
 	@rm -f $@
 	$(call run_stage,eco_final,FLOW_VARIANT=eco_final do-6_report do-gds,$(ORFS_ECO))
