@@ -142,7 +142,7 @@ ECO_FINAL := $(WORK)/results/asap7/davos_ssd/eco_final
 ORFS_ECO  = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/eco/config.mk,$(ORFS))
 
 kit_key  := $(call digest,eco/kit.py,)
-eco_key  := $(call digest,eco/replace.tcl eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
+eco_key  := $(call digest,eco/banned.tcl eco/replace.tcl eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
 eco_final_key := $(call digest,eco/final.tcl,$(eco_key))
 
 .PHONY: kit eco eco-final

@@ -5,6 +5,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 
 export PLATFORM_DIR        = $(PROJECT_DIR)/build/kit/asap7
+export ECO_DIR             = $(PROJECT_DIR)/eco
 export KIT_BANNED          = $(PROJECT_DIR)/build/kit/banned_cells.txt
 
 # Insertion window on the updated extraction, inside each bound by room for

@@ -2,10 +2,10 @@
 # final.tcl  Kit-update ECO, last step: repair on the ECO's own routed wires
 # ============================================================================
 # Optional (make eco-final): for an ECO whose route leaves a timing miss.
-# eco.tcl repairs on the frozen wires, then routes the whole block again on
-# its guides. The new wires moved setup: on the r10 frozen database the
-# watch-table write data went from +9.1 ps (flow, before the route) to
-# -22.7 ps at SS (sign-off, run r12). This step times the routed ECO
+# eco.tcl repairs on the frozen wires, then routes what it touched; the new
+# wires move setup (on the r10 frozen database, with the whole block routed
+# again, the watch-table write data went from +9.1 ps in the flow to
+# -22.7 ps at SS in sign-off, run r12). This step times the routed ECO
 # database on its own extraction (the updated rules, written by the ECO's
 # final report), repairs by flavour swaps, sizing and pin swaps, adds hold
 # buffers where needed, and routes only the nets that it touched and their
@@ -37,30 +37,15 @@ report_tns
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# No new buffer on a setup path: the resizer would build its net from a
-# global route (RSZ-0074, run r10a). Flavour swaps and sizing keep the
-# wiring or change it only at the cell.
-set_dont_use $::env(DONT_USE_CELLS)
+# Flavour swaps first, then sizing and pin swaps.
 set before [::davos::routed::snapshot]
-remove_fillers
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 2
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "vt_swap,sizeup,swap" -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+::davos::routed::repair "vt_swap,sizeup,swap"
 ::davos::routed::legalize $before
 
 # ----------------------------------------------------------------------------
 # Incremental route and fill
 # ----------------------------------------------------------------------------
-set changed [::davos::routed::changed_nets $before]
-set neighbours [::davos::routed::neighbour_nets $before 0.5]
-utl::info FLW 833 "ECO final: [::davos::routed::unwire $changed] wires taken out, [::davos::routed::unwire $neighbours] of [llength $neighbours] neighbour nets."
-global_route -end_incremental -allow_congestion
-::davos::routed::route $::env(REPORTS_DIR)/6_eco_final_drc.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+::davos::routed::reroute $before 0.5 "ECO final" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
 
 # No banned cell can enter here: the updated kit has no Liberty for one,
 # so the repair cannot pick it. The own check checks/banned_cells.py and

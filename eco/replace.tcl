@@ -11,18 +11,8 @@ read_db $::env(RESULTS_DIR)/6_0_routed.odb
 set block [ord::get_db_block]
 
 namespace eval ::davos::eco {}
-
-set banned [dict create]
-set stream [open $::env(KIT_BANNED)]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^([A-Za-z0-9_]+)\s+(\S+)$} $line -> name class]} {
-    dict set banned $name $class
-  }
-}
-close $stream
-if {[dict size $banned] == 0} {
-  error "eco: no banned cell read from $::env(KIT_BANNED)"
-}
+source $::env(ECO_DIR)/banned.tcl
+set banned [::davos::eco::banned_cells $::env(KIT_BANNED)]
 
 # A legal cell is a standard cell of the database's libraries that the
 # update keeps. The updated kit keeps the Liberty of every cell it keeps.

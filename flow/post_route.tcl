@@ -303,6 +303,46 @@ proc ::davos::routed::unwire {names} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+# The cell-use plan holds here as in the flow's own repairs, which apply it
+# at each stage; without it the hold repair took fractional delay cells
+# (run r10). Slew is repaired with the flow's margin, since a 2% margin left
+# a 308 ps net against the 320 ps limit (run r10). Global routing sees the
+# routed wires as blockages, so its congestion figure is not the router's,
+# and only the rerouted nets take its guides. Setup is repaired by the moves
+# of setup_sequence, which add no buffer: a new buffer makes the resizer
+# build the net from its global route, which stopped with RSZ-0074 on a net
+# of the routed database (run r10a). The incremental global route stays
+# open for reroute.
+proc ::davos::routed::repair {setup_sequence} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 2
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $setup_sequence -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+}
+
+# ----------------------------------------------------------------------------
+# Incremental route and fill
+# ----------------------------------------------------------------------------
+# Nets on new, moved or resized cells lose their wires and get new guides,
+# with the signal nets of the cells within halo_um of them (neighbour_nets);
+# every other net keeps its wires. The incremental global route that repair
+# opened is closed, the block is routed in detail, filled and connected.
+proc ::davos::routed::reroute {before halo_um label drc_report} {
+  set changed [changed_nets $before]
+  set neighbours [neighbour_nets $before $halo_um]
+  utl::info FLW 826 "$label: [unwire $changed] wires taken out, [unwire $neighbours] of [llength $neighbours] neighbour nets."
+  global_route -end_incremental -allow_congestion
+  route $drc_report
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
 # Incremental detailed route
 # ----------------------------------------------------------------------------
 # The router can stop on a pin that it finds no access to between the old
