@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Source locations name the checkout's folder. They go, so that the netlist
+# depends on the design alone and not on where it was checked out.
+attrmap -remove src
+attrmap -modattr -remove src
+
 # ----------------------------------------------------------------------------
 # Hierarchy
 # ----------------------------------------------------------------------------
@@ -90,6 +95,13 @@ close $stream
 # ----------------------------------------------------------------------------
 # Written flat, with each cell named under its unit instance as OpenROAD
 # would name it, so that the floorplan and the scan swap find them.
+# The passes after mapping leave the same cells in an order that differed
+# between two checkouts of one commit, and the enumeration below names
+# cells in that order; sorted by name first, the netlist is the same
+# wherever it is built. The mapping passes added source locations of the
+# techmap library, which go too.
+sort
+attrmap -remove src
 yosys rename -enumerate -pattern _%_
 setattr -mod -unset keep_hierarchy
 scratchpad -set flatten.separator /
