@@ -572,9 +572,10 @@ The ECO replaces each banned instance by a legal cell of the same function
 fractional one, and a BUFx2 of the same flavour for a hold delay cell, of
 which the update leaves no drive), brings ``core_clk`` back into the
 insertion window of section 13 on the updated extraction, repairs setup,
-hold, slew and capacitance at both corners, and routes the block again on
-its guides. Where that route leaves a timing miss, an optional last step
-repairs on the new wires by flavour swaps, sizing, pin swaps and hold
-buffers, and routes only the nets that it touched and their neighbours'.
-The ECO keeps the logic, ports, pins, pin
-order and outline of the frozen database.
+hold, slew and capacitance at both corners, and routes only the nets on
+new, moved, resized or replaced cells and the signal nets of the cells
+beside them; every other wire of the frozen database stays. Where that
+route leaves a timing miss, an optional last step repairs on the new wires
+by flavour swaps, sizing, pin swaps and hold buffers, and routes in the
+same way what it touched. The ECO keeps the logic, ports, pins, pin order
+and outline of the frozen database.

@@ -71,6 +71,7 @@ step xcheck tests/xcheck/run.sh
 step place make ci-place
 step early signoff_early
 step floorplan-checks placed_checks
+step netlist-repeat tests/netlist_repeat.sh
 step check-failures tests/checks_fail.sh
 
 echo
