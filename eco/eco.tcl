@@ -27,11 +27,8 @@ utl::info FLW 832 "ECO: [llength $replaced] replaced cells read."
 # ----------------------------------------------------------------------------
 # Updated parasitics
 # ----------------------------------------------------------------------------
-# The frozen wires extracted with the updated rules. One set of rules serves
-# both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_updated.spef
+# The frozen wires extracted with the updated rules by replace.tcl, in its
+# own session, so that the wires kept here are the frozen database's.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_updated.spef
 }

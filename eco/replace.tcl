@@ -6,7 +6,8 @@
 # to a cell with one stops the timer with signal 11 (run r12a), so the swaps
 # are made here, where the timer holds no cells, and eco.tcl times the
 # result. The names of the replaced cells go to a list that eco.tcl reads,
-# so that their nets are routed again and legalization may move them.
+# so that their nets are routed again and legalization may move them, and
+# the wires are extracted with the updated rules for eco.tcl to time.
 read_db $::env(RESULTS_DIR)/6_0_routed.odb
 set block [ord::get_db_block]
 
@@ -88,3 +89,15 @@ set stream [open $::env(RESULTS_DIR)/6_0_replaced.txt w]
 puts $stream [join $names \n]
 close $stream
 write_db $::env(RESULTS_DIR)/6_0_replaced.odb
+
+# ----------------------------------------------------------------------------
+# Updated parasitics
+# ----------------------------------------------------------------------------
+# The frozen wires extracted with the updated rules, after the database is
+# written: extraction rewrites the wires that it reads (their encoding fell
+# from 5,558,473 to 2,542,344 entries on r13's frozen database), and a
+# detailed route that kept such wires met 923,356 violations in its first
+# pass (run r14). One set of rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_updated.spef
