@@ -35,6 +35,8 @@ r13    cafbb3d   frozen, GDS        +23.1     0          +9.1       n/a       0 
 r13    cafbb3d   frozen, new kit    +8.0      0          +9.1       n/a       0      11,577
 r13    cafbb3d   ECO, GDS           +8.3      0          +6.3       n/a       0      11,585
 r13b   fa2e13f   ECO last step      n/a       n/a        n/a        n/a       n/a    n/a
+r14a   2a53682   ECO on r13, route  n/a       n/a        n/a        n/a       n/a    n/a
+r14    48e0384   ECO on r13, GDS    +11.6     0          +8.6       n/a       0      11,585
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -64,4 +66,7 @@ database, and r12b, its last step, was killed for want of memory. r13 is
 release 1.0 (record r13): the frozen database, the same database timed on
 the updated kit, and the ECO database, each with sign-off's slack and
 routing-rule count, and the final report's area; r13b, the optional last
-step on r13's ECO, was stopped in its route.
+step on r13's ECO, was stopped in its route. r14a and r14 are the ECO that
+routes only what it touched, on a copy of r13's build (record r14): r14a
+was stopped in its route, r14 is sign-off's reading of its database, with
+the final report's area.
