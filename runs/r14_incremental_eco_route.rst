@@ -92,3 +92,32 @@ Power, workload (mW)           120.2           120.2
 The incremental route keeps 3.3 ps more setup at SS and 2.3 ps more hold
 at FF than the whole-block route, and changes 1,928 nets of the frozen
 database instead of 29,539.
+
+r14b: the optional last step on r14's ECO
+==============================================================================
+
+``make eco-final`` (commit 2a53682's eco/final.tcl, with the repair and
+reroute procedures that the closure and the ECO share) on r14's ECO
+database, at 7 threads, then ``signoff run signoff/davos_ssd_eco.toml -D
+database=eco_final`` and ``tests/signoff_checks.sh eco_final``:
+
+.. code-block:: text
+
+   core_clk insertion at SS: 8310 sinks, 319.0 to 346.0 ps, mean 333.7 ps, 0 over 350 ps
+   worst slack max 12.11
+   worst slack min 8.57
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   [INFO FLW-0824] Routed edit: 15 cells new, moved or resized, 30 nets on them.
+   [INFO FLW-0826] ECO final: 0 wires taken out, 306 of 336 neighbour nets.
+       Completing 100% with 0 violations.
+   [INFO FLW-0828] Routed edit: routed in 1 attempts, 0 untouched nets routed again.
+   === eco_final: 2224 s
+   SIGNOFF PASS davos_ssd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco_final: 14 passed, 0 failed
+
+This is the first run of the last step to finish (r12b was killed for want
+of memory, r13b stopped in its route). It added 15 hold buffers to reach
+the 10 ps margin on the ECO's own extraction; sign-off then reads setup
++11.2 ps at SS and hold +7.9 ps at FF (r14's ECO: +11.6 and +8.6 ps), 115
+cells added and 2,046 nets rerouted against the frozen database. The step
+is not needed where the ECO's route passes, as here, and gains nothing.

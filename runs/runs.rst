@@ -37,6 +37,7 @@ r13    cafbb3d   ECO, GDS           +8.3      0          +6.3       n/a       0 
 r13b   fa2e13f   ECO last step      n/a       n/a        n/a        n/a       n/a    n/a
 r14a   2a53682   ECO on r13, route  n/a       n/a        n/a        n/a       n/a    n/a
 r14    48e0384   ECO on r13, GDS    +11.6     0          +8.6       n/a       0      11,585
+r14b   2a53682   ECO last step      +11.2     0          +7.9       n/a       0      n/a
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -69,4 +70,5 @@ routing-rule count, and the final report's area; r13b, the optional last
 step on r13's ECO, was stopped in its route. r14a and r14 are the ECO that
 routes only what it touched, on a copy of r13's build (record r14): r14a
 was stopped in its route, r14 is sign-off's reading of its database, with
-the final report's area.
+the final report's area, and r14b is sign-off's reading of the optional
+last step run on it.
