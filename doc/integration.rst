@@ -232,29 +232,31 @@ frozen database signs off on the installed kit, and its views are the ones
 to integrate while the chip uses that kit. The ECO database absorbs the late
 kit update (the specification, section 14) and signs off on the updated
 kit; its views replace the frozen ones when the chip moves to the update.
-Both come from run r13.
+Both come from run r15 (release 1.1).
 
 The ECO keeps the logic, ports, pins, pin order and outline of the frozen
 database, and sign-off's frozen check holds it to that, so the abstract, the
 port list and the pin order file are the same for both. What differs:
 
-- Netlist. The ECO adds 100 hold buffers and swaps 15 clock-tree cells to a
-  faster flavour (sign-off's frozen check: 100 cells added, 0 removed, 15
-  resized, 0 moved). The frozen database holds none of the banned cells,
-  so none was replaced.
-- Wires. The ECO routed the whole block again on its guides (sign-off's
-  frozen check counts 29,539 nets rerouted against the frozen database).
+- Netlist. The ECO adds 81 hold buffers and two slew buffers, sizes up
+  three cells on setup paths and swaps 22 clock-tree cells to a faster
+  flavour (sign-off's frozen check: 83 cells added, 0 removed, 25 resized,
+  2 moved). The frozen database holds none of the banned cells, so none was
+  replaced.
+- Wires. The ECO routed only the nets on the cells that it changed and
+  their neighbours' (sign-off's frozen check counts 1,789 nets rerouted
+  against the frozen database); every other wire is the frozen database's.
   The extraction carries the raised capacitance of M1 to M7.
 - Clock. ``core_clk`` at SS, as the own check measures it at the
-  registers, moves from 315.0 to 346.5 ps (mean 333.6 ps) in the frozen
-  database to 318.4 to 347.6 ps (mean 333.5 ps) in the ECO database. The
-  timing models give the tree as 275.4 to 326.9 ps (frozen) and 279.3 to
-  327.4 ps (ECO) at SS, and the top balances to the models of the database
-  that it integrates.
-- Timing, power and drop: setup at SS +23.1 ps (frozen) and +8.3 ps
-  (ECO), hold at FF +9.1 ps and +6.3 ps, power 120.0 mW and 120.2 mW,
-  static drop 1.33% and 1.53% against 1.31% and 1.47%.
+  registers, moves from 317.5 to 346.3 ps (mean 334.2 ps) in the frozen
+  database to 320.9 to 346.1 ps (mean 335.7 ps) in the ECO database. The
+  top balances to the timing models of the database that it integrates.
+- Timing, power and drop: setup at SS +11.7 ps (frozen) and +8.6 ps
+  (ECO), hold at FF +7.2 ps and +9.6 ps, power 120.2 mW and 120.4 mW,
+  static drop 1.37% and 1.53% against 1.36% and 1.47%. The ECO's worst
+  signal slew at SS is 312.3 ps, against the 320 ps limit.
 
-On the updated kit the frozen database itself would miss the insertion cap:
-12 registers are clocked later than 350 ps at SS (up to 350.9 ps), which
-the ECO's clock trim brings back.
+On the updated kit the frozen database itself would miss setup and the
+insertion cap: 23 endpoints fail at SS (down to -6.4 ps) and 9 registers
+are clocked later than 350 ps (up to 350.4 ps), which the ECO's repair and
+clock trim bring back.

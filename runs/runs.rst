@@ -38,6 +38,12 @@ r13b   fa2e13f   ECO last step      n/a       n/a        n/a        n/a       n/
 r14a   2a53682   ECO on r13, route  n/a       n/a        n/a        n/a       n/a    n/a
 r14    48e0384   ECO on r13, GDS    +11.6     0          +8.6       n/a       0      11,585
 r14b   2a53682   ECO last step      +11.2     0          +7.9       n/a       0      n/a
+r15a   2c0fc6d   synthesis          n/a       n/a        n/a        n/a       n/a    n/a
+r15b   2a53682   placement          n/a       n/a        n/a        n/a       n/a    n/a
+r15c   6184efe   final, GDS         +8.6      0          -0.5       n/a       n/a    11,609
+r15    48e0384   frozen, GDS        +11.7     0          +7.2       n/a       0      11,622
+r15    48e0384   frozen, new kit    -6.4      n/a        +7.9       n/a       0      11,622
+r15    48e0384   ECO, GDS           +8.6      0          +9.6       n/a       0      11,628
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -71,4 +77,7 @@ step on r13's ECO, was stopped in its route. r14a and r14 are the ECO that
 routes only what it touched, on a copy of r13's build (record r14): r14a
 was stopped in its route, r14 is sign-off's reading of its database, with
 the final report's area, and r14b is sign-off's reading of the optional
-last step run on it.
+last step run on it. r15 is one make signoff from an empty build folder
+(record r15), with sign-off's slack and routing-rule count and the final
+reports' areas; r15a and r15b were stopped early, and r15c's slack, hold
+and area are the flow's final report, before the closure.
