@@ -201,3 +201,17 @@ passed`` (record mode leaves the record check out), renewing
 runs/signoff.csv with r15's figures. ``make views`` built the views of
 both databases (frozen 54 s, ECO 50 s, pin order PASS for both).
 ``make picture-final`` wrote runs/layout_r15_frozen.png.
+
+Then ``signoff run signoff/davos_ssd.toml --release`` and ``signoff run
+signoff/davos_ssd_eco.toml --release`` on the same build, against the
+renewed record:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS davos_ssd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS davos_ssd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone of commit 41c3fd9, empty HOME): 7 passed,
+0 failed in 670 s.
