@@ -70,9 +70,13 @@ out) and the netlists byte for byte:
    compare_builds: PASS 16 stages and the netlists the same
 
 The same script on r13's build against r15c's fails (``compare_builds:
-FAIL 9 of 16 stages and netlists differ``), since r13's netlist came from
+FAIL 9 stages or netlists differ or are missing (16 stages compared)``,
+after the fix below), since r13's netlist came from
 the folder-dependent synthesis. The two clones' folder names have the same
-length; the netlist test uses folders of different lengths.
+length; the netlist test uses folders of different lengths. The script
+first passed over a stage or netlist that only one build had; it now lists
+such stages and fails on a missing netlist (seen to fail on a build folder
+that holds only the synthesis metrics).
 
 Frozen database
 ==============================================================================

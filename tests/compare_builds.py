@@ -5,7 +5,8 @@
 # Compares the flow's metrics (logs/.../STAGE.json) of each stage that both
 # build folders have, field by field, leaving out run times, memory and
 # thread counts, and the netlists byte for byte. Prints each stage's verdict
-# and fails if any field differs or if the builds share no stage.
+# and the stages that only one build has, and fails if any field differs, a
+# netlist is missing or the builds share no stage.
 import json
 import os
 import sys
@@ -43,6 +44,10 @@ first, second = metrics(sys.argv[1]), metrics(sys.argv[2])
 stages = [stage for stage in first if stage in second]
 if not stages:
     sys.exit("compare_builds: FAIL the builds share no stage")
+for name, ours, theirs in (("first", first, second), ("second", second, first)):
+    alone = [stage for stage in ours if stage not in theirs]
+    if alone:
+        print(f"not compared, only in the {name} build: {' '.join(alone)}")
 differ = 0
 for stage in stages:
     a = {key: value for key, value in flat(first[stage]) if not any(word in key.lower() for word in SKIP)}
@@ -56,12 +61,15 @@ for stage in stages:
     differ += bool(changed)
 for name in ("1_2_yosys.v", "1_synth.v"):
     paths = [os.path.join(build, "flow/results/asap7/davos_ssd/base", name) for build in sys.argv[1:]]
-    if all(os.path.isfile(path) for path in paths):
-        with open(paths[0], "rb") as one, open(paths[1], "rb") as two:
-            same = one.read() == two.read()
-        print(f"{name:<28} netlist     {'same' if same else 'DIFFERENT'}")
-        differ += not same
+    if not all(os.path.isfile(path) for path in paths):
+        print(f"{name:<28} netlist     MISSING in a build")
+        differ += 1
+        continue
+    with open(paths[0], "rb") as one, open(paths[1], "rb") as two:
+        same = one.read() == two.read()
+    print(f"{name:<28} netlist     {'same' if same else 'DIFFERENT'}")
+    differ += not same
 if differ:
-    print(f"compare_builds: FAIL {differ} of {len(stages)} stages and netlists differ")
+    print(f"compare_builds: FAIL {differ} stages or netlists differ or are missing ({len(stages)} stages compared)")
     sys.exit(1)
 print(f"compare_builds: PASS {len(stages)} stages and the netlists the same")
