@@ -173,6 +173,40 @@ $(STAMPS)/eco_final.$(eco_final_key): $(STAMPS)/eco.$(eco_key)
 	$(call run_stage,eco_final,FLOW_VARIANT=eco_final do-6_report do-gds,$(ORFS_ECO))
 
 # ----------------------------------------------------------------------------
+# ECO 2: unreported flag in the watch state
+# ----------------------------------------------------------------------------
+# The change is a patch to the RTL, model and bench (eco/eco2/*.patch, in
+# name order), applied to a copy under build/eco2/src, so that rtl/, model/
+# and tb/ keep release 1.1's content and no stage of the frozen or
+# kit-update ECO database depends on it. build/eco2/design.json points the
+# design, bench and model at the copy and adds the bench runs of ECO2_RUNS.
+ECO2_SRC     := build/eco2/src
+ECO2_DESIGN  := build/eco2/design.json
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_RUNS    := +test=unreported
+ECO2_COPY    := $(RTL_FILES) $(sort $(wildcard model/*.py tb/*.sv))
+
+eco2_src_key := $(call digest,$(ECO2_COPY) $(ECO2_PATCHES) eco/eco2/design.py design.json,$(ECO2_RUNS))
+
+.PHONY: eco2-src
+eco2-src: $(STAMPS)/eco2_src.$(eco2_src_key)
+
+$(STAMPS)/eco2_src.$(eco2_src_key):
+	@mkdir -p $(STAMPS)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb
+	cp $(RTL_FILES) $(ECO2_SRC)/rtl/
+	cp $(sort $(wildcard model/*.py)) $(ECO2_SRC)/model/
+	cp $(sort $(wildcard tb/*.sv)) $(ECO2_SRC)/tb/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -r - -s -d $(ECO2_SRC) < $$patch; \
+	done
+	python3 eco/eco2/design.py design.json $(ECO2_SRC) $(ECO2_RUNS) > $(ECO2_DESIGN).new
+	mv $(ECO2_DESIGN).new $(ECO2_DESIGN)
+	@rm -f $(STAMPS)/eco2_src.*
+	@touch $@
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of the frozen
