@@ -206,11 +206,38 @@ $(STAMPS)/eco2_src.$(eco2_src_key):
 	@rm -f $(STAMPS)/eco2_src.*
 	@touch $@
 
+# The patched RTL is synthesized by the flow's own script on the updated
+# kit, in a flow variant of its own. The ECO then starts from a copy of the
+# kit-update ECO database: eco/eco2/eco2.tcl finds the endpoints whose
+# function changed (eco/eco2/cone.py), copies their new cones in, removes
+# the gates that die, repairs and routes what it touched.
+ECO2         := $(WORK)/results/asap7/davos_ssd/eco2
+ECO2_SYNTH   := $(WORK)/results/asap7/davos_ssd/eco2_synth
+ECO2_RTL     := $(addprefix $(CURDIR)/$(ECO2_SRC)/rtl/,$(notdir $(RTL_FILES)))
+ECO2_SCRIPTS := $(sort $(wildcard eco/eco2/*.tcl eco/eco2/*.py))
+
+eco2_synth_key := $(call digest,flow/synth.tcl eco/config.mk,$(eco2_src_key) $(kit_key) $(call section,Design) $(call section,Synthesis) $(DONT_USE))
+eco2_key       := $(call digest,$(ECO2_SCRIPTS),$(eco_key) $(eco2_synth_key))
+
+.PHONY: eco2-synth eco2
+eco2-synth: $(STAMPS)/eco2_synth.$(eco2_synth_key)
+eco2:       $(STAMPS)/eco2.$(eco2_key)
+
+$(STAMPS)/eco2_synth.$(eco2_synth_key): $(STAMPS)/eco2_src.$(eco2_src_key) $(STAMPS)/kit.$(kit_key)
+	$(call run_stage,eco2_synth,FLOW_VARIANT=eco2_synth VERILOG_FILES='$(ECO2_RTL)' do-yosys-canonicalize do-yosys,$(ORFS_ECO))
+	@cp $(ECO2_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_synth.v
+
+$(STAMPS)/eco2.$(eco2_key): $(STAMPS)/eco.$(eco_key) $(STAMPS)/eco2_synth.$(eco2_synth_key)
+	$(call routed_start,$(ECO),$(ECO2),6_1_fill.sdc)
+	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 ECO2_BEFORE=$(CURDIR)/$(RESULTS)/1_synth.v ECO2_AFTER=$(CURDIR)/$(ECO2_SYNTH)/1_synth.v,$(ORFS_ECO))
+	@rm -f $@
+	$(call run_stage,eco2,FLOW_VARIANT=eco2 do-6_report do-gds,$(ORFS_ECO))
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of the frozen
-# and the ECO database. Each corner takes sign-off's extraction where it
+# database, the kit-update ECO and ECO 2. Each corner takes sign-off's extraction where it
 # exists and the flow's otherwise, so a new extraction, told apart by its
 # size and last lines, builds the views again.
 VIEWS       := build/views
@@ -221,11 +248,13 @@ extraction   = $(shell for file in $(sort $(wildcard $(1)/*.spef)); do \
 
 frozen_views_key := $(call digest,$(VIEWS_FILES),$(closure_key) $(call extraction,build/signoff/davos_ssd/parasitics))
 eco_views_key    := $(call digest,$(VIEWS_FILES),$(eco_key) $(call extraction,build/signoff/davos_ssd_eco/parasitics))
+eco2_views_key   := $(call digest,$(VIEWS_FILES),$(eco2_key) $(call extraction,build/signoff/davos_ssd_eco2/parasitics))
 
-.PHONY: views views-frozen views-eco
-views: views-frozen views-eco
+.PHONY: views views-frozen views-eco views-eco2
+views: views-frozen views-eco views-eco2
 views-frozen: $(STAMPS)/views_frozen.$(frozen_views_key)
 views-eco:    $(STAMPS)/views_eco.$(eco_views_key)
+views-eco2:   $(STAMPS)/views_eco2.$(eco2_views_key)
 
 $(STAMPS)/views_frozen.$(frozen_views_key): $(STAMPS)/closure.$(closure_key)
 	bash flow/views.sh frozen $(CLOSURE) flow/config.mk build/signoff/davos_ssd/parasitics $(VIEWS)/frozen
@@ -235,6 +264,11 @@ $(STAMPS)/views_frozen.$(frozen_views_key): $(STAMPS)/closure.$(closure_key)
 $(STAMPS)/views_eco.$(eco_views_key): $(STAMPS)/eco.$(eco_key)
 	bash flow/views.sh eco $(ECO) eco/config.mk build/signoff/davos_ssd_eco/parasitics $(VIEWS)/eco
 	@rm -f $(STAMPS)/views_eco.*
+	@touch $@
+
+$(STAMPS)/views_eco2.$(eco2_views_key): $(STAMPS)/eco2.$(eco2_key)
+	bash flow/views.sh eco2 $(ECO2) eco/config.mk build/signoff/davos_ssd_eco2/parasitics $(VIEWS)/eco2
+	@rm -f $(STAMPS)/views_eco2.*
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -279,12 +313,14 @@ picture-final: closure eco
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: closure eco
+signoff: closure eco eco2
 	status=0; \
 	signoff run signoff/davos_ssd.toml $(SIGNOFF_ARGS) || status=1; \
 	bash tests/signoff_checks.sh closure || status=1; \
 	signoff run signoff/davos_ssd_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	bash tests/signoff_checks.sh eco || status=1; \
+	signoff run signoff/davos_ssd_eco2.toml $(SIGNOFF_ARGS) || status=1; \
+	bash tests/signoff_checks.sh eco2 || status=1; \
 	exit $$status
 
 # The frozen database on the updated kit, before the ECO
