@@ -1,7 +1,6 @@
 # =============================================================================
 # davos_ssd.common.toml  Modes, macros, crossings and scan of davos_ssd
 # =============================================================================
-design   = "design.json"
 patience = 4
 
 # =============================================================================

@@ -2,6 +2,7 @@
 # davos_ssd_eco.toml  Sign-off configuration of the kit-update ECO
 # =============================================================================
 include = ["signoff/davos_ssd.limits.toml", "signoff/davos_ssd.common.toml"]
+design  = "design.json"
 
 # -D database=closure times the frozen database on the updated kit, and
 # -D database=eco_final reads the ECO's optional last step (make eco-final).
