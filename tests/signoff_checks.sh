@@ -6,16 +6,20 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The frozen database (closure), the kit-update ECO (eco), its optional
-# last step (eco_final), or the frozen database on the updated kit (before)
+# last step (eco_final), the frozen database on the updated kit (before),
+# or ECO 2 (eco2)
 database=${1:-closure}
 results=build/flow/results/asap7/davos_ssd/base
 final=build/flow/results/asap7/davos_ssd/$database
+synth=$results/1_synth.v
 case $database in
   closure) name=davos_ssd;     kit_platform="" ;;
   eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
   eco_final) name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
   before)  name=before;        kit_platform=build/kit/asap7
            final=build/flow/results/asap7/davos_ssd/closure ;;
+  eco2)    name=davos_ssd_eco2; kit_platform=build/kit/asap7
+           synth=build/flow/results/asap7/davos_ssd/eco2_synth/1_synth.v ;;
   *)       echo "unknown database $database"; exit 1 ;;
 esac
 spef=${SIGNOFF_OUT:-build/signoff/$name}/parasitics
@@ -42,7 +46,7 @@ layout_check() {
 }
 
 # Size against the plan
-run_check planned_size   python3 checks/planned_size.py $results/1_synth.v
+run_check planned_size   python3 checks/planned_size.py $synth
 
 # Floorplan
 run_check utilization    layout_check utilization.py $results/2_1_floorplan.odb
