@@ -52,7 +52,7 @@ place_key     := $(call digest,,$(gplace_key))
 cts_key       := $(call digest,flow/clock.tcl flow/clock_balance.tcl flow/post_cts.tcl constraints/func.sdc,$(place_key) $(call section,Clock tree))
 route_key     := $(call digest,flow/post_global_route.tcl,$(cts_key) $(call section,Routing))
 final_key     := $(call digest,,$(route_key) $(call section,Final))
-closure_key   := $(call digest,flow/closure.tcl flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,Closure))
+closure_key   := $(call digest,flow/closure.tcl flow/route.tcl flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(final_key) $(call section,Closure))
 
 # Run the ORFS steps of a stage, then replace the stage's stamp. A third
 # argument names another ORFS command line.
@@ -71,6 +71,23 @@ define routed_start
 	@for kind in odb spef; do cp $(1)/6_final.$$kind $(2)/6_0_routed.$$kind; done
 	@cp $(1)/$(3) $(2)/6_0_routed.sdc
 	@cp $(1)/davos_ssd.scan $(2)/davos_ssd.scan
+endef
+
+# Detailed route of a routed-database edit, in a session of its own
+# (flow/route.tcl). A route that stops on DRT-1231 writes the database back
+# with more wires taken out and leaves 6_1_release.retry, and is run again in
+# a new session, since a second route in the same session kept the first
+# one's markers (run r15).
+define route_edit
+	@start=$$SECONDS; for attempt in 1 2 3 4 5 6 7; do \
+	  echo "=== $(2) route: attempt $$attempt"; \
+	  $(1) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl \
+	    RUN_LOG_NAME_STEM=6_$(2)_route_$$attempt ROUTE_DRC_REPORT=6_$(2)_drc.rpt; \
+	  if [ ! -f $(3)/6_1_release.retry ]; then \
+	    echo "=== $(2) route: $$attempt attempts, $$((SECONDS - start)) s"; exit 0; \
+	  fi; \
+	done; \
+	echo "=== $(2) route: still stopped on DRT-1231 after 7 attempts"; exit 1
 endef
 
 # ----------------------------------------------------------------------------
@@ -123,6 +140,7 @@ $(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
 	$(call routed_start,$(RESULTS),$(CLOSURE),6_final.sdc)
 	$(call run_stage,closure,FLOW_VARIANT=closure run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_closure)
 	@rm -f $@
+	$(call route_edit,$(ORFS),closure,$(CLOSURE))
 	$(call run_stage,closure,FLOW_VARIANT=closure do-6_report do-gds)
 
 # ----------------------------------------------------------------------------
@@ -130,25 +148,25 @@ $(STAMPS)/closure.$(closure_key): $(STAMPS)/final.$(final_key)
 # ----------------------------------------------------------------------------
 # The updated kit is built from the installed one under build/kit. The ECO
 # starts from a copy of the frozen database (the closure stage's 6_final) in
-# a flow variant of its own, on the updated kit: the banned cells are
-# replaced in a session without Liberty (eco/replace.tcl), then eco/eco.tcl
-# times, repairs and routes the block again on its guides: make eco, the ECO
-# database. Where that route leaves a timing miss, as on the r10 frozen
-# database (run r12), eco/final.tcl repairs on the new wires in a variant of
-# its own (make eco-final); sign-off then reads it with -D database=eco_final.
-KIT      := build/kit
-ECO      := $(WORK)/results/asap7/davos_ssd/eco
-ECO_FINAL := $(WORK)/results/asap7/davos_ssd/eco_final
-ORFS_ECO  = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/eco/config.mk,$(ORFS))
+# a flow variant of its own (eco_first), on the updated kit: the banned
+# cells are replaced in a session without Liberty (eco/replace.tcl), then
+# eco/eco.tcl times and repairs on the frozen wires and routes what it
+# touched. eco/final.tcl then repairs on the ECO's own extracted wires and
+# routes what it touched, in the variant eco: the ECO database. The first
+# route lengthened nets past the slew margin that its repair had met (a
+# 312.3 ps slew against 320 ps in run r15), and left timing misses on the
+# r10 frozen database (run r12).
+KIT       := build/kit
+ECO_FIRST := $(WORK)/results/asap7/davos_ssd/eco_first
+ECO       := $(WORK)/results/asap7/davos_ssd/eco
+ORFS_ECO   = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/eco/config.mk,$(ORFS))
 
 kit_key  := $(call digest,eco/kit.py,)
-eco_key  := $(call digest,eco/banned.tcl eco/replace.tcl eco/eco.tcl eco/config.mk flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
-eco_final_key := $(call digest,eco/final.tcl,$(eco_key))
+eco_key  := $(call digest,eco/banned.tcl eco/replace.tcl eco/eco.tcl eco/final.tcl eco/config.mk flow/route.tcl flow/post_route.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,$(closure_key) $(kit_key))
 
-.PHONY: kit eco eco-final
+.PHONY: kit eco
 kit: $(STAMPS)/kit.$(kit_key)
 eco: $(STAMPS)/eco.$(eco_key)
-eco-final: $(STAMPS)/eco_final.$(eco_final_key)
 
 $(STAMPS)/kit.$(kit_key):
 	@mkdir -p $(STAMPS)
@@ -157,20 +175,19 @@ $(STAMPS)/kit.$(kit_key):
 	@touch $@
 
 $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_key)
-	$(call routed_start,$(CLOSURE),$(ECO),6_1_fill.sdc)
-	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/replace.tcl RUN_LOG_NAME_STEM=6_eco_replace,$(ORFS_ECO))
+	$(call routed_start,$(CLOSURE),$(ECO_FIRST),6_1_fill.sdc)
+	$(call run_stage,eco,FLOW_VARIANT=eco_first run RUN_SCRIPT=$(CURDIR)/eco/replace.tcl RUN_LOG_NAME_STEM=6_eco_replace,$(ORFS_ECO))
 	@rm -f $@
-	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco,$(ORFS_ECO))
+	$(call run_stage,eco,FLOW_VARIANT=eco_first run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco,$(ORFS_ECO))
 	@rm -f $@
+	$(call route_edit,$(ORFS_ECO),eco_first,$(ECO_FIRST))
+	$(call run_stage,eco,FLOW_VARIANT=eco_first do-6_report,$(ORFS_ECO))
+	@rm -f $@
+	$(call routed_start,$(ECO_FIRST),$(ECO),6_1_fill.sdc)
+	$(call run_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/final.tcl RUN_LOG_NAME_STEM=6_eco_final,$(ORFS_ECO))
+	@rm -f $@
+	$(call route_edit,$(ORFS_ECO),eco,$(ECO))
 	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
-
-# Optional last step: repair on the ECO's own routed wires and route what
-# it touched, in a flow variant of its own.
-$(STAMPS)/eco_final.$(eco_final_key): $(STAMPS)/eco.$(eco_key)
-	$(call routed_start,$(ECO),$(ECO_FINAL),6_1_fill.sdc)
-	$(call run_stage,eco_final,FLOW_VARIANT=eco_final run RUN_SCRIPT=$(CURDIR)/eco/final.tcl RUN_LOG_NAME_STEM=6_eco_final,$(ORFS_ECO))
-	@rm -f $@
-	$(call run_stage,eco_final,FLOW_VARIANT=eco_final do-6_report do-gds,$(ORFS_ECO))
 
 # ----------------------------------------------------------------------------
 # ECO 2: unreported flag in the watch state

@@ -53,13 +53,12 @@ report_tns
 ::davos::routed::legalize $before
 
 # ----------------------------------------------------------------------------
-# Incremental route and fill
+# Wires to route again
 # ----------------------------------------------------------------------------
 # Only the touched nets and their neighbours' are routed again, as in the
 # closure. Routing the whole block on its guides cost 32 ps of setup on the
-# r10 frozen database (run r12); r13's closure routed its edits
-# incrementally with no router violation left.
-::davos::routed::reroute $before 0.5 ECO $::env(REPORTS_DIR)/6_eco_drc.rpt
+# r10 frozen database (run r12).
+::davos::routed::release $before 0.5 ECO
 
 set left {}
 foreach inst [$block getInsts] {
@@ -71,5 +70,5 @@ if {[llength $left]} {
   error "eco: banned cells left: [lrange $left 0 9]"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_release.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_release.sdc

@@ -1,15 +1,15 @@
 # ============================================================================
 # final.tcl  Kit-update ECO, last step: repair on the ECO's own routed wires
 # ============================================================================
-# Optional (make eco-final): for an ECO whose route leaves a timing miss.
-# eco.tcl repairs on the frozen wires, then routes what it touched; the new
-# wires move setup (on the r10 frozen database, with the whole block routed
-# again, the watch-table write data went from +9.1 ps in the flow to
-# -22.7 ps at SS in sign-off, run r12). This step times the routed ECO
-# database on its own extraction (the updated rules, written by the ECO's
-# final report), repairs by flavour swaps, sizing and pin swaps, adds hold
-# buffers where needed, and routes only the nets that it touched and their
-# neighbours'.
+# eco.tcl repairs on the frozen wires, then routes what it touched, and the
+# new wires move timing and slew (a 312.3 ps slew against the 320 ps limit
+# in run r15, with the repair held to the flow's 10% margin; on the r10
+# frozen database, routed whole, the watch-table write data went from
+# +9.1 ps in the flow to -22.7 ps at SS in sign-off, run r12). This step
+# times the routed ECO database on its own extraction (the updated rules,
+# written by the first pass's final report), repairs slew, setup by flavour
+# swaps, sizing and pin swaps, and hold, and routes only the nets that it
+# touched and their neighbours'.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(FLOW_DIR)/setup.tcl
@@ -43,12 +43,12 @@ set before [::davos::routed::snapshot]
 ::davos::routed::legalize $before
 
 # ----------------------------------------------------------------------------
-# Incremental route and fill
+# Wires to route again
 # ----------------------------------------------------------------------------
-::davos::routed::reroute $before 0.5 "ECO final" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+::davos::routed::release $before 0.5 "ECO final"
 
 # No banned cell can enter here: the updated kit has no Liberty for one,
 # so the repair cannot pick it. The own check checks/banned_cells.py and
 # sign-off's platform check judge the result, as for the ECO database.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_release.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_release.sdc

@@ -38,9 +38,9 @@ set before [::davos::routed::snapshot]
 ::davos::routed::legalize $before
 
 # ----------------------------------------------------------------------------
-# Incremental route and fill
+# Wires to route again
 # ----------------------------------------------------------------------------
-::davos::routed::reroute $before 0.5 Closure $::env(REPORTS_DIR)/6_closure_drc.rpt
+::davos::routed::release $before 0.5 Closure
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_release.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_release.sdc

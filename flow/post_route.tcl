@@ -325,63 +325,16 @@ proc ::davos::routed::repair {setup_sequence} {
 }
 
 # ----------------------------------------------------------------------------
-# Incremental route and fill
+# Wires to route again
 # ----------------------------------------------------------------------------
 # Nets on new, moved or resized cells lose their wires and get new guides,
 # with the signal nets of the cells within halo_um of them (neighbour_nets);
 # every other net keeps its wires. The incremental global route that repair
-# opened is closed, the block is routed in detail, filled and connected.
-proc ::davos::routed::reroute {before halo_um label drc_report} {
+# opened is closed here. The caller writes the database, and flow/route.tcl
+# routes it in detail in a session of its own.
+proc ::davos::routed::release {before halo_um label} {
   set changed [changed_nets $before]
   set neighbours [neighbour_nets $before $halo_um]
   utl::info FLW 826 "$label: [unwire $changed] wires taken out, [unwire $neighbours] of [llength $neighbours] neighbour nets."
   global_route -end_incremental -allow_congestion
-  route $drc_report
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-}
-
-# ----------------------------------------------------------------------------
-# Incremental detailed route
-# ----------------------------------------------------------------------------
-# The router can stop on a pin that it finds no access to between the old
-# wires of an untouched net (DRT-1231). The nets on that pin's cell then lose
-# their wires too, keeping their guides, and the route is run again. The
-# error carries only its code, so the log is read for the pin, whose cell
-# name keeps its escaped hierarchy separators.
-proc ::davos::routed::route {drc_report} {
-  set block [ord::get_db_block]
-  set unwired {}
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt > 6 || $message ne "DRT-1231"} {
-      error $message
-    }
-    set nets {}
-    foreach line [lsearch -all -inline [split $text \n] "*DRT-1231*"] {
-      foreach word [regexp -all -inline {[^ \t'"]+} $line] {
-        if {![regexp {^(.+)/[^/]+$} $word -> name] || [set inst [$block findInst $name]] eq "NULL"} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets [$net getName]
-          }
-        }
-      }
-    }
-    if {[llength $nets] == 0} {
-      error "routed edit: no cell named in the DRT-1231 lines of attempt $attempt"
-    }
-    lappend unwired {*}$nets
-    utl::warn FLW 827 "Routed edit: attempt $attempt stopped on DRT-1231; [unwire $nets] more wires taken out: $nets"
-  }
-  utl::info FLW 828 "Routed edit: routed in $attempt attempts, [llength $unwired] untouched nets routed again."
 }

@@ -3,8 +3,7 @@
 # =============================================================================
 include = ["signoff/davos_ssd.limits.toml", "signoff/davos_ssd.common.toml"]
 
-# -D database=closure times the frozen database on the updated kit, and
-# -D database=eco_final reads the ECO's optional last step (make eco-final).
+# -D database=closure times the frozen database on the updated kit.
 [vars]
 database = "eco"
 

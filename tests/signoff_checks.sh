@@ -5,15 +5,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The frozen database (closure), the kit-update ECO (eco), its optional
-# last step (eco_final), or the frozen database on the updated kit (before)
+# The frozen database (closure), the kit-update ECO (eco), or the frozen
+# database on the updated kit (before)
 database=${1:-closure}
 results=build/flow/results/asap7/davos_ssd/base
 final=build/flow/results/asap7/davos_ssd/$database
 case $database in
   closure) name=davos_ssd;     kit_platform="" ;;
   eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
-  eco_final) name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
   before)  name=before;        kit_platform=build/kit/asap7
            final=build/flow/results/asap7/davos_ssd/closure ;;
   *)       echo "unknown database $database"; exit 1 ;;
