@@ -246,6 +246,39 @@ the valid flop from bit 63. ``WATCH_BUSY`` is set until the write lands
 outcome of a command, or of a read of the data registers, while
 ``WATCH_BUSY`` is set.
 
+6.4 Unreported entries
+------------------------------------------------------------------------------
+
+In the ECO 2 database bit 49 of ``WATCH_STATE`` is the unreported bit of the
+entry. A promotion writes it set when it stages no record, and clear when it
+does (the specification, sections 4.7 and 15). A table read returns the bit
+with the rest of the state word, and a table write stores it as written. In
+the frozen and kit-update ECO databases bit 49 is reserved and promotions
+write it zero.
+
+Software that keeps a copy of the table from the records reads the table back
+when either of the following is seen:
+
+- ``DROP_COUNT`` has advanced since it was last read,
+- ``CONTROL.REPORT_EN`` is set again after a period with it clear.
+
+The valid entries of the read-back with bit 49 set are promotions that sent
+no record, and software takes them from the read-back. The bit stays set
+until the slot is written again, so an entry already taken shows it again at
+the next read-back. A read-back of the table is 64 read commands, and under
+full load each costs one descriptor slot (section 8.6).
+
+Two losses are not marked by the bit, in any database:
+
+- A seed load flushes the table, but a promotion whose write the flush drops
+  still sends its record (the specification, section 4.6). Software discards
+  the records of the epoch in which the seeds load, and of earlier epochs,
+  that arrive after the load, and reads the table back after the load.
+- A report packet that this block has filled can be cut by a core reset of a
+  block downstream on the ring (section 5.4). The record is lost without a
+  count, and the bit stays clear. Software reads every watch table on the
+  ring back after any core reset on the ring and compares it with its copy.
+
 7 Resets
 ==============================================================================
 
@@ -318,6 +351,8 @@ comes at or before that edge do not see it. Later ones do.
 A record that finds the staging queue or the FIFO full is dropped whole and
 counted. Records already held are kept in order. The specification, section
 6.2, gives the sizes and the cycle at which the test is made.
+In the ECO 2 database the promotion whose record is dropped writes its
+unreported bit set (section 6.4).
 
 8.4 Epoch change and seed load in mid-stream
 ------------------------------------------------------------------------------
