@@ -104,6 +104,13 @@ rail is the block's own share, measured with the M9 straps as the sources,
 and the chip grid above them must stay within its own share, because the
 drops add. The measured drop of each database is in the README.
 
+The block draws 120.2 mW in the frozen database and 120.4 mW in the
+kit-update ECO database under the workload run (run r15, release 1.1). Of the
+frozen database's 120.2 mW, the twelve register files draw 91.6 mW
+(sign-off's macro power figure of run r15). That figure rests on the
+typical-only Liberty of the register files and on the specification's
+1.8 mW for each, so it is an estimate, and so are both totals.
+
 7 Views
 ==============================================================================
 
@@ -227,12 +234,14 @@ named edge and layer, within 1 nm of its place, and no pin is extra.
 8 Frozen and ECO databases
 ==============================================================================
 
-Release 1.0 hands over two signed-off databases of the same block. The
-frozen database signs off on the installed kit, and its views are the ones
-to integrate while the chip uses that kit. The ECO database absorbs the late
-kit update (the specification, section 14) and signs off on the updated
-kit; its views replace the frozen ones when the chip moves to the update.
-Both come from run r15 (release 1.1).
+Release 1.1 hands over two signed-off databases of the same block, both
+from run r15. The frozen database signs off on the installed kit, and its
+views are the ones to integrate while the chip uses that kit. The ECO
+database absorbs the late kit update (the specification, section 14) and
+signs off on the updated kit. Its views replace the frozen ones when the chip
+moves to the update. Release 1.0 was made from run r13 at an earlier commit
+(496b525), and none of its figures is given here. Every figure in this
+section is from run r15, release 1.1.
 
 The ECO keeps the logic, ports, pins, pin order and outline of the frozen
 database, and sign-off's frozen check holds it to that, so the abstract, the
@@ -252,11 +261,50 @@ port list and the pin order file are the same for both. What differs:
   database to 320.9 to 346.1 ps (mean 335.7 ps) in the ECO database. The
   top balances to the timing models of the database that it integrates.
 - Timing, power and drop: setup at SS +11.7 ps (frozen) and +8.6 ps
-  (ECO), hold at FF +7.2 ps and +9.6 ps, power 120.2 mW and 120.4 mW,
-  static drop 1.37% and 1.53% against 1.36% and 1.47%. The ECO's worst
-  signal slew at SS is 312.3 ps, against the 320 ps limit.
+  (ECO), hold at FF +7.2 ps and +9.6 ps, power 120.2 mW and 120.4 mW
+  (estimates, section 6), static drop 1.37% and 1.53% against 1.36% and
+  1.47%. The ECO's worst signal slew at SS is 312.3 ps, against the 320 ps
+  limit.
 
 On the updated kit the frozen database itself would miss setup and the
 insertion cap: 23 endpoints fail at SS (down to -6.4 ps) and 9 registers
 are clocked later than 350 ps (up to 350.4 ps), which the ECO's repair and
 clock trim bring back.
+
+9 ECO 2 for chip software
+==============================================================================
+
+Release 1.2 adds a third database, ECO 2, made by a functional ECO on the
+kit-update ECO database (the specification, section 15). It implements the
+RTL of release 1.1 with the patches of ``eco/eco2`` applied by
+``make eco2-src``, while the frozen and kit-update ECO databases keep
+implementing the release 1.1 RTL in ``rtl/``. Ports, verdict, latency,
+throughput, promotion decisions, records and counters are the same in all
+three, so the change is seen only by the software that reads the watch
+table.
+
+In the ECO 2 database bit 49 of the watch state word (``WATCH_STATE``) is the
+unreported bit. A promotion sets it when it stages no record, because
+``CONTROL.REPORT_EN`` was clear or because the report queue was full and the
+record was dropped and counted in ``DROP_COUNT``. It clears it when a record
+is staged. Software that keeps a copy of the watch table from the reports
+reads the table back when ``DROP_COUNT`` advances, and when it sets
+``REPORT_EN`` again after a period with it clear. It takes the valid entries
+whose unreported bit is set from the read-back. On the frozen and
+kit-update ECO databases promotions write the bit zero, so a read-back there
+finds a missing entry only by comparison with the copy.
+
+Two losses are not marked by the bit, in any of the three databases, and
+software covers them as follows:
+
+- Seed load. A promotion whose table write the seed-load flush drops still
+  sends its record, for a slot that the flush has emptied. Software discards
+  the records of the epoch in which the seeds load, and of earlier epochs,
+  that arrive after the load, and reads the table back after the load.
+- Core reset downstream. A report packet that a block has filled is lost
+  when a core reset of a block downstream on the ring cuts it, and no
+  counter moves. Software reads every watch table on the ring back after any
+  core reset on the ring and compares it with its copy.
+
+The rules are given for the ports in the interface specification, section
+6.4.
