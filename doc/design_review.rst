@@ -180,3 +180,89 @@ most 63 of the 64 FIFO words, and a register read right behind a write to the
 same register returns the written value. No figure yet shows whether the
 insertion delay window and the SLVT share can be met, and both are left to
 the first clock tree and the first placement.
+
+3 ECO 2
+==============================================================================
+
+3.1 Findings
+------------------------------------------------------------------------------
+
+ECO 2 changes the function after release 1.1, so it was worked through in
+the same way, against the requirements and the architecture only. Its first
+form deferred a promotion whose record could not be staged. The findings
+below led to the change as it now stands, the unreported bit of the
+specification, section 15, with promotions decided as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - Sources A, B and C each stand at 63 new pairs and send their 64th at
+       edges a, a+1 and a+2, with reports drained. A and B promote and fill
+       the two-record staging queue, and C is deferred at a+10. C sends no
+       further new pair in the epoch, the sketch clears at the next mark,
+       and C goes unwatched for an epoch or more. At line rate about two of
+       every three promotions in a burst of distinct sources were deferred.
+     - serious
+     - Deferral is dropped and promotions are decided as in release 1.1. A
+       promotion that stages no record writes bit 49 of its state word
+       (unreported) set, so a read-back finds every entry that software has
+       no record of (specification, section 4.7).
+     - Bench run unreported (``tests/cases/eco2/unreported.*``, run by
+       ``tests/eco2_bench.sh``): three promotions of distinct sources in
+       consecutive cycles with reports drained, then a read-back. All three
+       are watched, and the third has unreported set and counts in
+       ``DROP_COUNT``. The same is repeated with ``REPORT_EN`` clear. The
+       run must pass on the patched RTL and fail on the release 1.1 RTL.
+   * - U2
+     - A seed write is pending. The 64th new pair of source S, accepted in
+       the cycle before the marked descriptor, promotes into slot X at edge
+       a_m+7. The flush drops the write, but the record (slot X, epoch E) is
+       still staged, so the copy that software keeps shows S in slot X while
+       the table is empty.
+     - minor
+     - Not changed by ECO 2 (release 1.1 behaviour, specification, section
+       4.6). Software discards the records of the epoch in which the seeds
+       load and reads the table back after the load (specification, section
+       15.3).
+     - Bench run seeds, as in release 1.1, and the statement in the
+       specification, the interface specification and the integration
+       notes.
+   * - U3
+     - A block fills a report packet, and a core reset of the next block
+       downstream cuts it on the ring. The promotion stands in the table, no
+       record arrives, and no counter of the block moves.
+     - minor
+     - Not changed by ECO 2. Software reads every watch table on the ring
+       back after a core reset of any block on the ring (specification,
+       section 15.3).
+     - The statement in the specification, the interface specification and
+       the integration notes.
+   * - U4
+     - In the first form, a gate after promote
+       (``promote & ~(REPORT_EN & blocked)``) lengthens the worst setup path
+       of the kit-update ECO database (+8.6 ps at SS, through hit, eligible
+       and promote into the watch forwarding) by one AND2, 20 to 35 ps at
+       SS.
+     - minor
+     - The new term enters the data input of the state mux from flops only,
+       and the promote select gains no gate (specification, section 15.1).
+     - ECO 2 run record r17: logic depth through promote unchanged, and
+       setup at SS not negative.
+
+3.2 Checked and found to hold
+------------------------------------------------------------------------------
+
+The cycle of the promotion decision agrees with that of the staging test.
+Back-to-back descriptors of one source or one slot, a ring write at an edge
+with no promotion, writes of ``REPORT_EN``, ``PROMOTE_EN`` and ``THRESHOLD``
+in mid-traffic, and a core reset in mid-traffic with the first decision after
+it all give the outcome that the specification states. No flop is added or
+removed, because the state macro and the forwarding registers already carry
+bits 62:49.
