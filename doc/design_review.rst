@@ -212,11 +212,11 @@ specification, section 15, with promotions decided as before.
      - serious
      - Deferral is dropped and promotions are decided as in release 1.1. A
        promotion that stages no record writes bit 49 of its state word
-       (unreported) set, so a read-back finds every entry that software has
-       no record of (specification, section 4.7).
+       (unreported) set, so a read-back finds every entry whose record was
+       never staged (specification, section 4.7).
      - Bench run unreported (``tests/cases/eco2/unreported.*``, run by
-       ``tests/eco2_bench.sh``): three promotions of distinct sources in
-       consecutive cycles with reports drained, then a read-back. All three
+       ``tests/eco2_bench.sh``), with three promotions of distinct sources
+       in consecutive cycles and reports drained, then a read-back. All three
        are watched, and the third has unreported set and counts in
        ``DROP_COUNT``. The same is repeated with ``REPORT_EN`` clear. The
        run must pass on the patched RTL and fail on the release 1.1 RTL.

@@ -618,8 +618,8 @@ The bit is the only change. The following stay as in release 1.1:
 
 No flop is added or removed. The state macro and the forwarding registers of
 the state word already carry bits 62:49, because ring writes store them. The
-new term is decoded from flops, ``REPORT_EN`` and the staged and held record
-counts of the report queue, and enters the data input of the state-word mux.
+new term is decoded from flops (``REPORT_EN`` and the staged and held record
+counts of the report queue) and enters the data input of the state-word mux.
 The promote select of that mux gains no gate, so the late path through hit,
 allowed and promote keeps its logic depth.
 
