@@ -5,9 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The frozen database (closure), the kit-update ECO (eco), its optional
-# last step (eco_final), the frozen database on the updated kit (before),
-# or ECO 2 (eco2)
+# The frozen database (closure), the kit-update ECO (eco), the frozen
+# database on the updated kit (before), or ECO 2 (eco2)
 database=${1:-closure}
 results=build/flow/results/asap7/davos_ssd/base
 final=build/flow/results/asap7/davos_ssd/$database
@@ -15,7 +14,6 @@ synth=$results/1_synth.v
 case $database in
   closure) name=davos_ssd;     kit_platform="" ;;
   eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
-  eco_final) name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
   before)  name=before;        kit_platform=build/kit/asap7
            final=build/flow/results/asap7/davos_ssd/closure ;;
   eco2)    name=davos_ssd_eco2; kit_platform=build/kit/asap7
