@@ -6,7 +6,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Another RTL folder, bench file or list of case folders can be given, as
+# the ECO 2 bench does. A run's files are taken from the first case folder
+# that holds them.
 build=${BENCH_BUILD:-build/tb}
+rtl_dir=${BENCH_RTL:-rtl}
+bench=${BENCH_TB:-tb/davos_ssd_tb.sv}
+read -r -a case_dirs <<< "${BENCH_CASES:-tests/cases}"
 period_ns=0.943
 run_timeout=120
 mkdir -p "$build"
@@ -15,15 +21,17 @@ mkdir -p "$build"
 # Runs
 # ----------------------------------------------------------------------------
 
-# The planned runs, and any further run that the cases folder holds
+# The planned runs, and any further run that a case folder holds
 runs=(workload hazards epoch seeds ring core_reset ts_reset reports limits registers)
 shopt -s nullglob
-for config in tests/cases/*.cfg.hex; do
-  name=$(basename "$config" .cfg.hex)
-  case " ${runs[*]} " in
-    *" $name "*) ;;
-    *)           runs+=("$name") ;;
-  esac
+for dir in "${case_dirs[@]}"; do
+  for config in "$dir"/*.cfg.hex; do
+    name=$(basename "$config" .cfg.hex)
+    case " ${runs[*]} " in
+      *" $name "*) ;;
+      *)           runs+=("$name") ;;
+    esac
+  done
 done
 shopt -u nullglob
 if [ $# -gt 0 ]; then
@@ -35,7 +43,7 @@ fi
 # ----------------------------------------------------------------------------
 
 shopt -s nullglob
-rtl=(rtl/*.sv)
+rtl=("$rtl_dir"/*.sv)
 macros=(tb/macros/*.sv)
 shopt -u nullglob
 
@@ -49,15 +57,15 @@ if ! command -v verilator > /dev/null; then
   echo "run_bench: verilator not found on PATH"
   exit 1
 fi
-if [ ${#rtl[@]} -eq 0 ] || [ ${#macros[@]} -eq 0 ] || [ -z "$icg" ]; then
-  echo "run_bench: missing sources (rtl/*.sv, tb/macros/*.sv or the ICG cell model)"
+if [ ${#rtl[@]} -eq 0 ] || [ ${#macros[@]} -eq 0 ] || [ -z "$icg" ] || [ ! -f "$bench" ]; then
+  echo "run_bench: missing sources ($rtl_dir/*.sv, tb/macros/*.sv, $bench or the ICG cell model)"
   exit 1
 fi
 
 build_start=$(date +%s.%N)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
      --top-module davos_ssd_tb -Mdir "$build/obj" \
-     "${rtl[@]}" "${macros[@]}" "$icg" tb/davos_ssd_tb.sv \
+     "${rtl[@]}" "${macros[@]}" "$icg" "$bench" \
      > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -n 20
   echo "run_bench: build failed, see $build/build.log"
@@ -79,9 +87,16 @@ for name in "${runs[@]}"; do
   result=PASS
   detail=""
 
+  folder=${case_dirs[0]}
+  for dir in "${case_dirs[@]}"; do
+    if [ -f "$dir/$name.cfg.hex" ]; then
+      folder=$dir
+      break
+    fi
+  done
   missing=""
   for kind in stim expect cfg; do
-    [ -f "tests/cases/$name.$kind.hex" ] || missing="$missing $name.$kind.hex"
+    [ -f "$folder/$name.$kind.hex" ] || missing="$missing $name.$kind.hex"
   done
 
   start=$(date +%s.%N)
