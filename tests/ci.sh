@@ -66,6 +66,7 @@ mkdir -p build/ci
 # Function
 step lock-design-bench-coverage-mutants signoff_only lock,design,bench,coverage,mutants function
 step xcheck tests/xcheck/run.sh
+step eco2-bench tests/eco2_bench.sh
 
 # Flow through global placement
 step place make ci-place
