@@ -79,10 +79,13 @@ endef
 # a new session, since a second route in the same session kept the first
 # one's markers (run r15).
 define route_edit
+	@rm -f $(3)/6_1_fill.odb $(3)/6_1_fill.sdc
 	@start=$$SECONDS; for attempt in 1 2 3 4 5 6 7; do \
 	  echo "=== $(2) route: attempt $$attempt"; \
-	  $(1) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl \
-	    RUN_LOG_NAME_STEM=6_$(2)_route_$$attempt ROUTE_DRC_REPORT=6_$(2)_drc.rpt; \
+	  if ! $(1) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl \
+	    RUN_LOG_NAME_STEM=6_$(2)_route_$$attempt ROUTE_DRC_REPORT=6_$(2)_drc.rpt; then \
+	    echo "=== $(2) route: attempt $$attempt failed"; exit 1; \
+	  fi; \
 	  if [ ! -f $(3)/6_1_release.retry ]; then \
 	    echo "=== $(2) route: $$attempt attempts, $$((SECONDS - start)) s"; exit 0; \
 	  fi; \
