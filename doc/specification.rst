@@ -587,11 +587,11 @@ which the update leaves no drive), brings ``core_clk`` back into the
 insertion window of section 13 on the updated extraction, repairs setup,
 hold, slew and capacitance at both corners, and routes only the nets on
 new, moved, resized or replaced cells and the signal nets of the cells
-beside them; every other wire of the frozen database stays. Where that
-route leaves a timing miss, an optional last step repairs on the new wires
-by flavour swaps, sizing, pin swaps and hold buffers, and routes in the
-same way what it touched. The ECO keeps the logic, ports, pins, pin order
-and outline of the frozen database.
+beside them; every other wire of the frozen database stays. A second pass
+then times the routed result on its own extraction, repairs slew, setup
+(by flavour swaps, sizing and pin swaps) and hold on the new wires, and
+routes in the same way what it touched. The ECO keeps the logic, ports,
+pins, pin order and outline of the frozen database.
 
 15 ECO 2
 ==============================================================================
@@ -637,9 +637,14 @@ ECO 2             updated      the patched copy in ``build/eco2/src``
 ================  ===========  ==================================================
 
 The files in ``rtl/``, ``model/`` and ``tb/`` keep the content of release
-1.1, so make still rebuilds the frozen and kit-update ECO databases as they
-were released. ``make eco2-src`` copies them to ``build/eco2/src`` and
-applies the patches ``eco/eco2/*.patch`` in name order. The ECO 2 database
+1.1, and the patch by itself rebuilds no stage of the frozen or kit-update
+ECO database. ``make eco2-src`` copies them to ``build/eco2/src`` and
+applies the patches ``eco/eco2/*.patch`` in name order. Release 1.2 changes
+the flow of the frozen and kit-update ECO databases but not their RTL: every
+route of the closure and of the ECO runs in a session of its own and must
+end with no router violation, and the kit-update ECO repairs a second time
+on its own extracted wires (section 14). Both databases are therefore built
+again from the RTL of release 1.1 and signed off again. The ECO 2 database
 starts from a copy of the kit-update ECO database. The patched RTL is
 synthesized, the cones that changed replace their old logic, the dead cells
 are removed, and what was touched is repaired and routed on the updated kit.
