@@ -249,12 +249,18 @@ outcome of a command, or of a read of the data registers, while
 6.4 Unreported entries
 ------------------------------------------------------------------------------
 
+Release 1.2 holds three databases of the block. The frozen and kit-update
+ECO databases implement the RTL of release 1.1, and the ECO 2 database
+implements the patched RTL of release 1.2 (the specification, section
+15.2). At the ports and registers they differ only in bit 49 of the state
+word, as given here and in section 8.3.
+
 In the ECO 2 database bit 49 of ``WATCH_STATE`` is the unreported bit of the
 entry. A promotion writes it set when it stages no record, and clear when it
 does (the specification, sections 4.7 and 15). A table read returns the bit
 with the rest of the state word, and a table write stores it as written. In
 the frozen and kit-update ECO databases bit 49 is reserved and promotions
-write it zero.
+write it zero. A table write stores it as written there too.
 
 Software that keeps a copy of the table from the records reads the table back
 when either of the following is seen:
