@@ -214,12 +214,20 @@ specification, section 15, with promotions decided as before.
        promotion that stages no record writes bit 49 of its state word
        (unreported) set, so a read-back finds every entry whose record was
        never staged (specification, section 4.7).
-     - Bench run unreported (``tests/cases/eco2/unreported.*``, run by
-       ``tests/eco2_bench.sh``), with three promotions of distinct sources
-       in consecutive cycles and reports drained, then a read-back. All three
-       are watched, and the third has unreported set and counts in
-       ``DROP_COUNT``. The same is repeated with ``REPORT_EN`` clear. The
-       run must pass on the patched RTL and fail on the release 1.1 RTL.
+     - Bench run unreported of the ECO 2 bench
+       (``tests/cases/eco2/unreported.*``). Three sources of distinct
+       slots promote at consecutive edges with reports drained, and the
+       read-back expects all three watched, the third with unreported set
+       and ``DROP_COUNT`` at 1. The run repeats this with ``REPORT_EN``
+       clear, writes ``REPORT_EN`` between two promotions, writes bit 49
+       from the ring set and clear, promotes a second source into a marked
+       slot, and resets the core in mid-traffic with a descriptor in the
+       first cycle after. ``tests/eco2_bench.sh`` (a step of ``make ci``)
+       plays every run of the patched bench on the patched RTL, then the
+       run unreported on the release 1.1 RTL, and fails unless that run
+       ends in a mismatch there. ``tests/eco2_mutants.sh`` plays fourteen
+       mutants of the changed lines against the bench and fails if one
+       survives.
    * - U2
      - A seed write is pending. The 64th new pair of source S, accepted in
        the cycle before the marked descriptor, promotes into slot X at edge
@@ -231,9 +239,12 @@ specification, section 15, with promotions decided as before.
        4.6). Software discards the records of the epoch in which the seeds
        load and reads the table back after the load (specification, section
        15.3).
-     - Bench run seeds, as in release 1.1, and the statement in the
-       specification, the interface specification and the integration
-       notes.
+     - Bench run seeds, played on the patched RTL by
+       ``tests/eco2_bench.sh``. Its promotions at the two edges that a
+       flush drops still count and report, and the read-back finds their
+       slots empty. The rule for software is stated in the specification,
+       section 15.3, the interface specification, section 6.4, and the
+       integration notes, section 9.
    * - U3
      - A block fills a report packet, and a core reset of the next block
        downstream cuts it on the ring. The promotion stands in the table, no
@@ -242,8 +253,10 @@ specification, section 15, with promotions decided as before.
      - Not changed by ECO 2. Software reads every watch table on the ring
        back after a core reset of any block on the ring (specification,
        section 15.3).
-     - The statement in the specification, the interface specification and
-       the integration notes.
+     - No bench run, because the packet is lost on the ring beyond this
+       block. The rule for software is stated in the specification,
+       section 15.3, the interface specification, section 6.4, and the
+       integration notes, section 9.
    * - U4
      - In the first form, a gate after promote
        (``promote & ~(REPORT_EN & blocked)``) lengthens the worst setup path
@@ -253,8 +266,11 @@ specification, section 15, with promotions decided as before.
      - minor
      - The new term enters the data input of the state mux from flops only,
        and the promote select gains no gate (specification, section 15.1).
-     - ECO 2 run record r17: logic depth through promote unchanged, and
-       setup at SS not negative.
+     - Run r17, ECO 2's record. ``make eco2`` counts the logic depth
+       through promote on the kit-update ECO netlist and on the ECO 2
+       netlist (``6_eco2_depth_before.rpt`` and
+       ``6_eco2_depth_after.rpt``), and the record compares the two with
+       the setup of the changed paths at SS from sign-off.
 
 3.2 Checked and found to hold
 ------------------------------------------------------------------------------
@@ -263,6 +279,8 @@ The cycle of the promotion decision agrees with that of the staging test.
 Back-to-back descriptors of one source or one slot, a ring write at an edge
 with no promotion, writes of ``REPORT_EN``, ``PROMOTE_EN`` and ``THRESHOLD``
 in mid-traffic, and a core reset in mid-traffic with the first decision after
-it all give the outcome that the specification states. No flop is added or
-removed, because the state macro and the forwarding registers already carry
-bits 62:49.
+it all give the outcome that the specification states. The run unreported
+covers the writes of ``REPORT_EN`` and the core reset, and the runs hazards
+and ring cover the back-to-back and ring-write cases on the patched RTL. No
+flop is added or removed, because the state macro and the forwarding
+registers already carry bits 62:49.
