@@ -62,8 +62,8 @@ paths, and its tree has only the 350 ps cap.
 
 The top balances to the block from the Liberty model of each corner, whose
 ``core_clk`` pin carries the earliest and latest arrival at the block's
-registers, or from the SPEF and netlist in a flat run. The figures of both
-databases are in the README. Each input is timed against the mean arrival,
+registers, or from the SPEF and netlist in a flat run. The figures of
+every database are in the README. Each input is timed against the mean arrival,
 each output from it, so a top tree that arrives later than 350 ps at the
 block's clock pin eats the budget of every port path one for one.
 
@@ -109,20 +109,26 @@ kit-update ECO database under the workload run (run r15, release 1.1). Of the
 frozen database's 120.2 mW, the twelve register files draw 91.6 mW
 (sign-off's macro power figure of run r15). That figure rests on the
 typical-only Liberty of the register files and on the specification's
-1.8 mW for each, so it is an estimate, and so are both totals.
+1.8 mW for each, so it is an estimate, and so are both totals. The power
+of the release 1.2 databases is listed in the README with its run.
 
 7 Views
 ==============================================================================
 
-``make views`` builds the hand-off views of two databases. The frozen
-database is the one that signed off on the installed kit. The ECO database is
-the same block after the kit-update ECO, and it signs off on the updated kit.
-The views of each are written to ``build/views/frozen`` and
-``build/views/eco``. They are built from the databases and are not kept in
-the repository. ``views.txt`` in each folder lists the files and their sizes,
-the database, the kit, and the Liberty and parasitics read at each corner.
+``make views`` builds the hand-off views of three databases. The frozen
+database is the one that signs off on the installed kit. The kit-update ECO
+database is the same block after the kit-update ECO, and it signs off on the
+updated kit. The ECO 2 database is the kit-update ECO database after the
+functional change of release 1.2 (the specification, section 15), and it
+signs off on the updated kit as well. The views are written to
+``build/views/frozen``, ``build/views/eco`` and ``build/views/eco2``, and
+``make views-frozen``, ``make views-eco`` and ``make views-eco2`` build one
+database's views alone. They are built from the databases and are not kept
+in the repository. ``views.txt`` in each folder lists the files and their
+sizes, the database, the kit, and the Liberty and parasitics read at each
+corner.
 
-The views of each database are listed below.
+Each database has the same set of views, listed below.
 
 ====================  ===============================  ================================================
 View                  File                             Built by
@@ -227,25 +233,59 @@ x on the north and south edges and at its lower y on the west and east
 edges. West and east pins are on M4, 0.192 um deep and 0.024 um wide. North
 and south pins are on M5, 0.024 um wide and 0.192 um deep. The floorplan
 places every pin from the file, and stops when the order that it derives
-from the plan differs from it. The sign-off checks of both databases and the
-view build hold each database to the file: every pin is present, on the
+from the plan differs from it. The sign-off checks of the three databases and
+the view build hold each database to the file: every pin is present, on the
 named edge and layer, within 1 nm of its place, and no pin is extra.
 
-8 Frozen and ECO databases
+7.7 ECO 2 views
+------------------------------------------------------------------------------
+
+The ECO 2 database keeps the ports, pins, pin order, outline and clock tree
+of the kit-update ECO database, and the frozen check of its sign-off holds
+it to them. Its views are written on the updated kit like those of the
+kit-update ECO database, and they compare with them as listed below.
+
+====================  ==============================================================
+View                  ECO 2 against the kit-update ECO database
+====================  ==============================================================
+Abstract              same pins, layers and places, same outline and obstructions
+Pin order             the same committed file
+Constraints           the same committed files of both modes
+Timing models         same pins, with values written from the ECO 2 database
+Netlist               the changed cones beside the watch table are copied in and
+                      the dead gates removed; repair adds, resizes and moves cells
+                      on their paths
+Parasitics            the nets that ECO 2 routed again and their neighbours' change
+Layout                the outline, pins and clock tree stay; cells and wires change
+                      inside, where the netlist and parasitics change
+====================  ==============================================================
+
+Functionally the ECO 2 views differ from the kit-update ECO views only in bit
+49 of the watch state word, which is the unreported bit there (section 9).
+The cells added, removed, resized and moved and the nets routed again are
+counted by the frozen check, and the README lists them with their run.
+
+8 Frozen and kit-update ECO databases
 ==============================================================================
 
 Release 1.1 hands over two signed-off databases of the same block, both
 from run r15. The frozen database signs off on the installed kit, and its
-views are the ones to integrate while the chip uses that kit. The ECO
-database absorbs the late kit update (the specification, section 14) and
-signs off on the updated kit. Its views replace the frozen ones when the chip
-moves to the update. Release 1.0 was made from run r13 at an earlier commit
-(496b525), and none of its figures is given here. Every figure in this
-section is from run r15, release 1.1.
+views are the ones to integrate while the chip uses that kit. The
+kit-update ECO database absorbs the late kit update (the specification,
+section 14) and signs off on the updated kit. Its views replace the frozen
+ones when the chip moves to the update. Release 1.0 was made from run r13 at
+an earlier commit (496b525), and none of its figures is given here. Every
+figure in this section is from run r15, release 1.1.
 
-The ECO keeps the logic, ports, pins, pin order and outline of the frozen
-database, and sign-off's frozen check holds it to that, so the abstract, the
-port list and the pin order file are the same for both. What differs:
+Release 1.2 builds both databases again from the same RTL, after the change
+to their routes (the specification, section 15.2), and adds the ECO 2
+database (section 9). The figures of the release 1.2 databases are listed
+in the README with their run, not here.
+
+The kit-update ECO keeps the logic, ports, pins, pin order and outline of
+the frozen database, and sign-off's frozen check holds it to that, so the
+abstract, the port list and the pin order file are the same for both. What
+differs in release 1.1 (run r15):
 
 - Netlist. The ECO adds 81 hold buffers and two slew buffers, sizes up
   three cells on setup paths and swaps 22 clock-tree cells to a faster
@@ -258,16 +298,16 @@ port list and the pin order file are the same for both. What differs:
   The extraction carries the raised capacitance of M1 to M7.
 - Clock. ``core_clk`` at SS, as the own check measures it at the
   registers, moves from 317.5 to 346.3 ps (mean 334.2 ps) in the frozen
-  database to 320.9 to 346.1 ps (mean 335.7 ps) in the ECO database. The
-  top balances to the timing models of the database that it integrates.
+  database to 320.9 to 346.1 ps (mean 335.7 ps) in the kit-update ECO
+  database. The top balances to the timing models of the database that it integrates.
 - Timing, power and drop: setup at SS +11.7 ps (frozen) and +8.6 ps
-  (ECO), hold at FF +7.2 ps and +9.6 ps, power 120.2 mW and 120.4 mW
+  (kit-update ECO), hold at FF +7.2 ps and +9.6 ps, power 120.2 mW and 120.4 mW
   (estimates, section 6), static drop 1.37% and 1.53% against 1.36% and
-  1.47%. The ECO's worst signal slew at SS is 312.3 ps, against the 320 ps
-  limit.
+  1.47%. The kit-update ECO database's worst signal slew at SS is
+  312.3 ps, against the 320 ps limit.
 
-On the updated kit the frozen database itself would miss setup and the
-insertion cap: 23 endpoints fail at SS (down to -6.4 ps) and 9 registers
+On the updated kit the frozen database of release 1.1 itself would miss
+setup and the insertion cap: 23 endpoints fail at SS (down to -6.4 ps) and 9 registers
 are clocked later than 350 ps (up to 350.4 ps), which the ECO's repair and
 clock trim bring back.
 
