@@ -67,6 +67,7 @@ mkdir -p build/ci
 step lock-design-bench-coverage-mutants signoff_only lock,design,bench,coverage,mutants function
 step xcheck tests/xcheck/run.sh
 step eco2-bench tests/eco2_bench.sh
+step eco2-xcheck tests/xcheck/run.sh --rtl build/eco2/src/rtl
 
 # Flow through global placement
 step place make ci-place

@@ -6,16 +6,28 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# With --bad, each module in tests/cases/xcheck_bad/ replaces its RTL
-# namesake and the check must then fail.
-mode=good
-case "${1:-}" in
-  "")    ;;
-  --bad) mode=bad ;;
-  *)     echo "usage: $0 [--bad]" >&2; exit 2 ;;
-esac
+# --rtl takes another RTL folder, such as the patched copy of ECO 2.
+# --patch applies a bad input to a copy of that folder first, and the check
+# must then fail.
+rtl_dir=rtl
+patch_file=""
+while [ $# -ge 2 ]; do
+  case "$1" in
+    --rtl)   rtl_dir=$2 ;;
+    --patch) patch_file=$2 ;;
+    *)       break ;;
+  esac
+  shift 2
+done
+if [ $# -ne 0 ] || [ -z "$rtl_dir" ]; then
+  echo "usage: $0 [--rtl FOLDER] [--patch FILE]" >&2
+  exit 2
+fi
 
-build=build/tb/xcheck
+name=$(echo "${rtl_dir%/}" | tr / _)
+[ -z "$patch_file" ] || name=${name}_$(basename "$patch_file" .patch)
+build=build/tb/xcheck/$name
+rm -rf "$build"
 mkdir -p "$build"
 
 fail() {
@@ -32,14 +44,23 @@ for tool in yosys iverilog vvp; do
   command -v "$tool" > /dev/null || fail "$tool not found on PATH"
 done
 
+# A bad input is applied to a copy
+if [ -n "$patch_file" ]; then
+  [ -f "$patch_file" ] || fail "no patch $patch_file"
+  mkdir -p "$build/rtl"
+  cp "$rtl_dir"/*.sv "$build/rtl/" 2> /dev/null || fail "no RTL in $rtl_dir"
+  patch -p1 -s -d "$build/rtl" < "$patch_file" > "$build/patch.log" 2>&1 \
+    || fail "$patch_file does not apply to $rtl_dir, see $build/patch.log"
+  rtl_dir=$build/rtl
+fi
+
 shopt -s nullglob
-rtl=(rtl/*.sv)
+rtl=("$rtl_dir"/*.sv)
 macros=(tb/macros/*.sv)
-bad=(tests/cases/xcheck_bad/*.sv)
 shopt -u nullglob
 
 if [ ${#rtl[@]} -eq 0 ] || [ ${#macros[@]} -eq 0 ]; then
-  fail "no RTL in rtl/ or no macro models in tb/macros/"
+  fail "no RTL in $rtl_dir or no macro models in tb/macros/"
 fi
 
 if [ -f tb/cells/ICGx1_ASAP7_75t_R.sv ]; then
@@ -49,25 +70,6 @@ else
 fi
 [ -n "$icg" ] || fail "no model of ICGx1_ASAP7_75t_R (is FLOW_HOME set?)"
 
-# Bad mode: swap in the broken modules
-sources=()
-for file in "${rtl[@]}"; do
-  keep=1
-  if [ $mode = bad ]; then
-    for broken in "${bad[@]}"; do
-      module=$(basename "$broken" .sv)
-      if grep -Eq "^[[:space:]]*module[[:space:]]+$module\b" "$file"; then
-        keep=0
-      fi
-    done
-  fi
-  [ $keep = 1 ] && sources+=("$file")
-done
-if [ $mode = bad ]; then
-  [ ${#bad[@]} -gt 0 ] || fail "no broken modules in tests/cases/xcheck_bad/"
-  sources+=("${bad[@]}")
-fi
-
 # ----------------------------------------------------------------------------
 # Elaborate
 # ----------------------------------------------------------------------------
@@ -76,7 +78,7 @@ fi
 # so Yosys elaborates it to plain Verilog first. Its processes become muxes,
 # which pass an unknown select on as unknown, as gates would.
 box=$build/icg_blackbox.v
-elab=$build/$mode.elab.v
+elab=$build/elab.v
 
 cat > "$box" <<'EOF'
 (* blackbox *)
@@ -84,9 +86,9 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule
 EOF
 
-if ! yosys -q -l "$build/$mode.yosys.log" -p "
+if ! yosys -q -l "$build/yosys.log" -p "
     read_verilog $box
-    read_slang ${sources[*]} ${macros[*]} --top davos_ssd
+    read_slang ${rtl[*]} ${macros[*]} --top davos_ssd
     hierarchy -top davos_ssd
     proc
     bwmuxmap
@@ -94,22 +96,22 @@ if ! yosys -q -l "$build/$mode.yosys.log" -p "
     demuxmap
     opt_clean
     write_verilog -noattr $elab" > /dev/null 2>&1; then
-  grep -i "error" "$build/$mode.yosys.log" | head -n 20
-  fail "elaboration failed, see $build/$mode.yosys.log"
+  grep -i "error" "$build/yosys.log" | head -n 20
+  fail "elaboration failed, see $build/yosys.log"
 fi
 
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 
-log=$build/$mode.log
-image=$build/$mode.vvp
+log=$build/run.log
+image=$build/run.vvp
 
 if ! iverilog -g2012 -o "$image" -s davos_ssd_xcheck_tb \
      "$elab" "$icg" tests/xcheck/davos_ssd_xcheck_tb.sv \
-     > "$build/$mode.build.log" 2>&1; then
-  grep -v "sorry: ifnone\|Timing checks are not supported" "$build/$mode.build.log" | head -n 20
-  fail "build failed, see $build/$mode.build.log"
+     > "$build/build.log" 2>&1; then
+  grep -v "sorry: ifnone\|Timing checks are not supported" "$build/build.log" | head -n 20
+  fail "build failed, see $build/build.log"
 fi
 
 timeout 300 vvp -n "$image" > "$log" 2>&1
@@ -119,16 +121,7 @@ verdict=$(grep -E "^XCHECK (PASS|FAIL)$" "$log" | tail -n 1)
 
 if [ $status -ne 0 ] || [ -z "$verdict" ]; then
   echo "xcheck: simulation ended without a verdict (status $status)"
-  [ $mode = bad ] || echo "XCHECK FAIL"
-  exit 1
-fi
-
-if [ $mode = bad ]; then
-  if [ "$verdict" = "XCHECK FAIL" ] && grep -q "^UNKNOWN cycle" "$log"; then
-    echo "xcheck: broken modules caught as expected"
-    exit 0
-  fi
-  echo "xcheck: broken modules were not caught"
+  echo "XCHECK FAIL"
   exit 1
 fi
 
