@@ -20,6 +20,31 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "functional ECO on the kit-update ECO database"
 
 # =============================================================================
+# Faults
+# =============================================================================
+# Each is a fault of the ECO 2 RTL patch. make eco2-src applies it with the
+# rest to the patched copy, and the unreported run must then fail.
+[[fault]]
+patch = "tests/cases/eco2/faults/ring_write_bit_49_clear.patch"
+build = "make eco2-src"
+fails = "bench:run/test=unreported"
+
+[[fault]]
+patch = "tests/cases/eco2/faults/unreported_bit_50.patch"
+build = "make eco2-src"
+fails = "bench:run/test=unreported"
+
+[[fault]]
+patch = "tests/cases/eco2/faults/unreported_no_blocked_term.patch"
+build = "make eco2-src"
+fails = "bench:run/test=unreported"
+
+[[fault]]
+patch = "tests/cases/eco2/faults/unreported_no_enable_term.patch"
+build = "make eco2-src"
+fails = "bench:run/test=unreported"
+
+# =============================================================================
 # Updated kit
 # =============================================================================
 # Views written by eco/kit.py under build/kit. Liberty leaves out the banned
