@@ -28,6 +28,8 @@ unreported="assign unreported = ~report_enable | report_blocked;"
 promote_state="promote ? {13'd0, unreported, entry_valid, minimum, epoch_count}"
 ring_state="command_state[62:0];"
 blocked="assign blocked = staged_count == STAGING_RECORDS || held_count == HELD_RECORDS;"
+take_older="take_older  <= ~match_newer & match_older;"
+hit_older="assign hit_older_next = match_older & newer_valid & tag_equal_newer;"
 
 mutants=(
   "stuck_0            watch_table.sv  $unreported ==> assign unreported = 1'b0;"
@@ -44,6 +46,10 @@ mutants=(
   "ring_bit49_1       watch_table.sv  $ring_state ==> {command_state[62:50], 1'b1, command_state[48:0]};"
   "staged_term_only   report_fifo.sv  $blocked ==> logic admit; assign admit = staged_count == STAGING_RECORDS || held_count == HELD_RECORDS; assign blocked = staged_count == STAGING_RECORDS;"
   "held_term_only     report_fifo.sv  $blocked ==> logic admit; assign admit = staged_count == STAGING_RECORDS || held_count == HELD_RECORDS; assign blocked = held_count == HELD_RECORDS;"
+  # Watch table forwarding of a ring write beside a promotion, which the
+  # unreported run covers and sign-off's draws at seeds 4 and 6 left alive
+  "older_over_newer   watch_table.sv  $take_older ==> take_older  <= match_older;"
+  "older_invalid_hit  watch_table.sv  $hit_older ==> assign hit_older_next = match_older & tag_equal_newer;"
 )
 
 # The two report_fifo mutants change only the exported blocked, so the
@@ -70,6 +76,10 @@ play() {
   local name=$1
   BENCH_BUILD=$work/$name/tb BENCH_RTL=$work/$name/rtl bash tests/run_bench.sh > "$work/$name.log" 2>&1
   local result=$?
+
+  # Each Verilator build takes about 180 MB, and sign-off's faults copy the
+  # build folder, so only the logs are kept.
+  rm -rf "$work/$name/tb/obj"
   if grep -q "^run_bench: " "$work/$name.log"; then
     echo "error"
   elif [ $result -eq 0 ]; then
