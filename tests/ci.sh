@@ -26,10 +26,21 @@ step() {
 
 # Sign-off verdict: PASS, OPEN or PARTIAL exits 0
 signoff_only() {
-  signoff run signoff/davos_ssd.toml --only "$1" > "build/ci/signoff_$2.log" 2>&1
+  local config=${3:-signoff/davos_ssd.toml}
+  signoff run "$config" --only "$1" > "build/ci/signoff_$2.log" 2>&1
   local rc=$?
   tail -n 40 "build/ci/signoff_$2.log"
   return $rc
+}
+
+# ECO 2 is judged on the patched copy and the updated kit's Liberty
+signoff_eco2() {
+  if ! make -s kit eco2-src > build/ci/eco2_inputs.log 2>&1; then
+    tail -n 20 build/ci/eco2_inputs.log
+    echo "make kit eco2-src failed"
+    return 1
+  fi
+  signoff_only "$1" "$2" signoff/davos_ssd_eco2.toml
 }
 
 signoff_early() {
@@ -66,6 +77,7 @@ mkdir -p build/ci
 # Function
 step lock-design-bench-coverage-mutants signoff_only lock,design,bench,coverage,mutants function
 step xcheck tests/xcheck/run.sh
+step eco2-lock-design-bench-coverage-mutants signoff_eco2 lock,design,bench,coverage,mutants eco2_function
 step eco2-bench tests/eco2_bench.sh
 step eco2-xcheck tests/xcheck/run.sh --rtl build/eco2/src/rtl
 
