@@ -228,9 +228,13 @@ $(STAMPS)/eco2_src.$(eco2_src_key):
 
 # The patched RTL is synthesized by the flow's own script on the updated
 # kit, in a flow variant of its own. The ECO then starts from a copy of the
-# kit-update ECO database: eco/eco2/eco2.tcl finds the endpoints whose
-# function changed (eco/eco2/cone.py), copies their new cones in, removes
-# the gates that die, repairs and routes what it touched.
+# kit-update ECO database (variant eco2_first): eco/eco2/eco2.tcl finds the
+# endpoints whose function changed (eco/eco2/cone.py), copies their new
+# cones in, removes the gates that die and repairs, and flow/route.tcl routes
+# what it touched. eco/eco2/repair.tcl then repairs on those routed wires'
+# own extraction and routes what it touched, in the variant eco2: the ECO 2
+# database. eco/eco2/record.tcl writes its figures against the start.
+ECO2_FIRST   := $(WORK)/results/asap7/davos_ssd/eco2_first
 ECO2         := $(WORK)/results/asap7/davos_ssd/eco2
 ECO2_SYNTH   := $(WORK)/results/asap7/davos_ssd/eco2_synth
 ECO2_RTL     := $(addprefix $(CURDIR)/$(ECO2_SRC)/rtl/,$(notdir $(RTL_FILES)))
@@ -248,10 +252,19 @@ $(STAMPS)/eco2_synth.$(eco2_synth_key): $(STAMPS)/eco2_src.$(eco2_src_key) $(STA
 	@cp $(ECO2_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_synth.v
 
 $(STAMPS)/eco2.$(eco2_key): $(STAMPS)/eco.$(eco_key) $(STAMPS)/eco2_synth.$(eco2_synth_key)
-	$(call routed_start,$(ECO),$(ECO2),6_1_fill.sdc)
-	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 ECO2_BEFORE=$(CURDIR)/$(RESULTS)/1_synth.v ECO2_AFTER=$(CURDIR)/$(ECO2_SYNTH)/1_synth.v,$(ORFS_ECO))
+	$(call routed_start,$(ECO),$(ECO2_FIRST),6_1_fill.sdc)
+	$(call run_stage,eco2,FLOW_VARIANT=eco2_first run RUN_SCRIPT=$(CURDIR)/eco/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 ECO2_BEFORE=$(CURDIR)/$(RESULTS)/1_synth.v ECO2_AFTER=$(CURDIR)/$(ECO2_SYNTH)/1_synth.v,$(ORFS_ECO))
 	@rm -f $@
+	$(call route_edit,$(ORFS_ECO),eco2_first,$(ECO2_FIRST))
+	$(call run_stage,eco2,FLOW_VARIANT=eco2_first do-6_report,$(ORFS_ECO))
+	@rm -f $@
+	$(call routed_start,$(ECO2_FIRST),$(ECO2),6_1_fill.sdc)
+	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/repair.tcl RUN_LOG_NAME_STEM=6_eco2_repair,$(ORFS_ECO))
+	@rm -f $@
+	$(call route_edit,$(ORFS_ECO),eco2,$(ECO2))
 	$(call run_stage,eco2,FLOW_VARIANT=eco2 do-6_report do-gds,$(ORFS_ECO))
+	@rm -f $@
+	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/record.tcl RUN_LOG_NAME_STEM=6_eco2_record,$(ORFS_ECO))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -2,22 +2,15 @@
 # ============================================================================
 # cone.py  Changed logic cones of ECO 2
 # ============================================================================
-"""Find the endpoints whose function differs between two synthesis
-netlists, and the cells that carry the new function into a database.
+"""Changed cones between two synthesis netlists, copied into a database.
 
-usage: cone.py patch  BEFORE.v AFTER.v DATABASE.v PATCH REPORT LIB...
-       cone.py depth  DATABASE.v REPORT LIB...
+usage: cone.py patch BEFORE.v AFTER.v DATABASE.v PATCH REPORT LIB...
+       cone.py depth DATABASE.v REPORT LIB...
 
-Every net gets a signature: its values over random vectors, simulated
-through the combinational cells from the outputs of registers, clock
-gates, latches and macros and from the input ports. The start points are
-keyed by instance and pin name, which the netlists and the database share.
-An endpoint (a data input of a register or macro, or an output port)
-changed when its signature differs between BEFORE and AFTER. From each
-changed endpoint the AFTER netlist is walked back, and the walk stops at a
-net whose signature a database net already has. The cells passed are
-written to PATCH for eco2.tcl to create. Sign-off's equivalence check then
-proves the result.
+Nets are compared by their values over random vectors, from the outputs of
+registers, clock gates, latches and macros and from the input ports, which
+the netlists and the database name alike. Sign-off's equivalence check
+proves what the vectors only suggest.
 """
 import gzip
 import hashlib

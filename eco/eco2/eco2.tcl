@@ -28,16 +28,20 @@ source $::env(DAVOS_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
-proc ::davos::routed::masters {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $cells
-}
+set before [::davos::routed::snapshot]
 
-set before  [::davos::routed::snapshot]
-set masters [::davos::routed::masters]
+# Cells and wires of the start, for the record
+set stream [open $results/6_0_eco2_start.txt w]
+foreach inst [$block getInsts] {
+  puts $stream [list cell [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    puts $stream [list wire [$net getName] [$wire length] [$wire count] [$wire getLength]]
+  }
+}
+close $stream
 
 # ----------------------------------------------------------------------------
 # Changed cones
@@ -62,6 +66,12 @@ proc ::davos::routed::net {name} {
   }
   return $net
 }
+
+# The incremental global route opens before the first edit, because a net
+# made before it opens gets no guides and the detailed route leaves it open.
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+global_route -start_incremental -allow_congestion
 
 # The copied cells come from a netlist mapped under the cell-use plan, and
 # are checked against it all the same.
@@ -196,13 +206,16 @@ foreach inst [lreverse $added] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-remove_fillers
 ::davos::routed::legalize $before
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-::davos::routed::repair "sizeup,swap"
+# The steps of ::davos::routed::repair, whose incremental global route is
+# already open here
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 2
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 ::davos::routed::legalize $before
 
 set left {}
@@ -215,97 +228,25 @@ if {[llength $left]} {
   error "eco2: banned cells left: [lrange $left 0 9]"
 }
 
-# SS setup and FF hold through each net, as text
-proc ::davos::routed::paths {nets} {
-  sta::redirect_string_begin
-  foreach {kind corner} {max slow min fast} {
-    if {[llength $nets]} {
-      foreach net $nets {
-        report_checks -through [get_nets $net] -path_delay $kind -corner $corner \
-          -group_path_count 4 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-      }
-    } else {
-      report_checks -path_delay $kind -corner $corner -digits 1
-    }
-  }
-  return [sta::redirect_string_end]
-}
-
 # ----------------------------------------------------------------------------
-# Incremental route and fill
+# Wires to route again
 # ----------------------------------------------------------------------------
-# The nets that lost a load keep wires to the old pins, so they are routed
-# again with the touched nets and their neighbours.
-set rerouted [lsort -unique [concat [::davos::routed::changed_nets $before] \
-  [::davos::routed::neighbour_nets $before 0.5] $touched]]
+# The nets that lost a load keep wires to the old pins, so they lose them
+# too and are routed again with the touched nets and their neighbours.
 utl::info FLW 842 "ECO 2: [::davos::routed::unwire $touched] wires of nets that lost a load taken out."
-::davos::routed::reroute $before 0.5 "ECO 2" $reports/6_eco2_drc.rpt
+::davos::routed::release $before 0.5 "ECO 2"
 
-set open {}
+# Every net left without wires must have guides for the detailed route.
+set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open [$net getName]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
 }
-if {[llength $open]} {
-  error "eco2: [llength $open] nets left without wires: [lrange $open 0 9]"
+if {[llength $unguided]} {
+  error "eco2: [llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]"
 }
 
-orfs_write_db $results/6_1_fill.odb
-orfs_write_sdc $results/6_1_fill.sdc
-
-# ----------------------------------------------------------------------------
-# Record
-# ----------------------------------------------------------------------------
-# Timed on the new wires, extracted with the updated rules once the
-# database is written, because extraction rewrites the wires it reads.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_1_eco2.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_1_eco2.spef
-}
-write_verilog $results/6_1_eco2.v
-exec {*}$cone depth $results/6_1_eco2.v $reports/6_eco2_depth_after.rpt {*}$::env(LIB_FILES) >@ stdout 2>@ stderr
-
-set after [::davos::routed::masters]
-set figures [dict create added {} removed {} resized {} moved {}]
-dict for {name value} $after {
-  if {![dict exists $masters $name]} {
-    dict lappend figures added "$name [lindex $value 0]"
-  } elseif {[lindex [dict get $masters $name] 0] ne [lindex $value 0]} {
-    dict lappend figures resized "$name [lindex [dict get $masters $name] 0] -> [lindex $value 0]"
-  } elseif {[lindex [dict get $masters $name] 1] ne [lindex $value 1]} {
-    dict lappend figures moved $name
-  }
-}
-dict for {name value} $masters {
-  if {![dict exists $after $name] && ![string match FILLER* [lindex $value 0]]} {
-    dict lappend figures removed "$name [lindex $value 0]"
-  }
-}
-
-set stream [open $reports/6_eco2.rpt w]
-puts $stream "ECO 2 on the kit-update ECO database\n"
-foreach kind {added removed resized moved} {
-  puts $stream [format "%-16s %6d" "Cells $kind" [llength [dict get $figures $kind]]]
-}
-puts $stream [format "%-16s %6d" "Nets rerouted" [llength $rerouted]]
-foreach kind {added removed resized moved} {
-  puts $stream "\nCells $kind:"
-  foreach item [dict get $figures $kind] {
-    puts $stream "  $item"
-  }
-}
-foreach file {6_eco2_cone.rpt 6_eco2_depth_before.rpt 6_eco2_depth_after.rpt} {
-  set input [open $reports/$file]
-  puts $stream "\n$file:\n[read $input]"
-  close $input
-}
-puts $stream "Changed paths (SS setup, FF hold) on the extracted ECO 2 wires:"
-puts $stream [::davos::routed::paths $roots]
-puts $stream "Block:"
-puts $stream [::davos::routed::paths {}]
-close $stream
-utl::info FLW 843 "ECO 2: record in $reports/6_eco2.rpt"
+orfs_write_db $results/6_1_release.odb
+orfs_write_sdc $results/6_1_release.sdc

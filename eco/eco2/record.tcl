@@ -1,0 +1,212 @@
+# ============================================================================
+# record.tcl  Figures of ECO 2 on its final database
+# ============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_1_fill.sdc
+source $::env(FLOW_DIR)/setup.tcl
+
+set block   [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# The first pass (flow variant eco2_first) keeps the start's cells and wires,
+# the patch and the cone and depth reports of the start.
+set first_results [file join [file dirname $results] eco2_first]
+set first_reports [file join [file dirname $reports] eco2_first]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The final report's extraction, with the updated rules, at both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
+unset_timing_derate
+set ::clock_tree_built 1
+source $::env(DAVOS_SDC)
+
+# ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  error "eco2: [llength $open] nets have no wires: [lrange $open 0 9]"
+}
+
+# ----------------------------------------------------------------------------
+# Cells and wires against the start
+# ----------------------------------------------------------------------------
+# Fill cells are left out, since the route replaces them wherever it runs.
+proc fill {master} {
+  foreach pattern $::env(FILL_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set start_cells [dict create]
+set start_wires [dict create]
+set stream [open $first_results/6_0_eco2_start.txt]
+while {[gets $stream line] >= 0} {
+  set fields [lassign $line kind name]
+  if {$kind eq "cell" && ![fill [lindex $fields 0]]} {
+    dict set start_cells $name $fields
+  } elseif {$kind eq "wire"} {
+    dict set start_wires $name $fields
+  }
+}
+close $stream
+
+set figures [dict create added {} removed {} resized {} moved {} rerouted {}]
+set final_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[fill $master]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set final_cells $name 1
+  if {![dict exists $start_cells $name]} {
+    dict lappend figures added "$name $master"
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master start_location
+  if {$start_master ne $master} {
+    dict lappend figures resized "$name $start_master -> $master"
+  }
+  if {$start_location ne [$inst getLocation]} {
+    dict lappend figures moved "$name $start_location -> [$inst getLocation]"
+  }
+}
+dict for {name fields} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    dict lappend figures removed "$name [lindex $fields 0]"
+  }
+}
+
+# A net is rerouted when it is new or its wire differs in size or length.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set now [list [$wire length] [$wire count] [$wire getLength]]
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $now} {
+    dict lappend figures rerouted $name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Logic depth through promote
+# ----------------------------------------------------------------------------
+exec python3 $::env(ECO_DIR)/eco2/cone.py depth $results/6_final.v $reports/6_eco2_depth_after.rpt \
+  {*}$::env(LIB_FILES) >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------------
+# Signal slew at SS
+# ----------------------------------------------------------------------------
+# Pins on a clock network are left out, since sign-off judges the clock's
+# slew apart. The flow repairs to its margin under the 320 ps limit of the
+# kit's Liberty at SS.
+set limit_ps [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set rerouted_nets [dict create]
+foreach name [dict get $figures rerouted] {
+  dict set rerouted_nets $name 1
+}
+set worst [list 0.0 ""]
+set worst_rerouted [list 0.0 ""]
+set over {}
+foreach pin [get_pins -hierarchical *] {
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set name [get_full_name $pin]
+  if {$slew > [lindex $worst 0]} {
+    set worst [list $slew $name]
+  }
+  if {$slew > $limit_ps} {
+    lappend over [format "%s %.1f" $name $slew]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [dict exists $rerouted_nets [get_full_name $net]] && $slew > [lindex $worst_rerouted 0]} {
+    set worst_rerouted [list $slew $name]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+proc endpoint_pins {patch} {
+  set pins {}
+  set stream [open $patch]
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "endpoint"} {
+      set pin [sta::find_pin "[lindex $line 1]/[lindex $line 2]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco2: endpoint [lindex $line 1]/[lindex $line 2] is not in the final database"
+      }
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return $pins
+}
+
+set stream [open $reports/6_eco2.rpt w]
+puts $stream "ECO 2 on the kit-update ECO database\n"
+foreach kind {added removed resized moved} {
+  puts $stream [format "%-28s %8d" "Cells $kind" [llength [dict get $figures $kind]]]
+}
+puts $stream [format "%-28s %8d" "Nets rerouted" [llength [dict get $figures rerouted]]]
+puts $stream [format "%-28s %8.1f ps  %s" "Worst signal slew at SS" {*}$worst]
+puts $stream [format "%-28s %8.1f ps  %s" "  on a rerouted net" {*}$worst_rerouted]
+puts $stream [format "%-28s %8d (over %.0f ps)" "  pins over the margin" [llength $over] $limit_ps]
+puts $stream [format "%-28s %8.1f ps" "Worst setup slack at SS" [sta::worst_slack -max -corner slow]]
+puts $stream [format "%-28s %8.1f ps" "Worst hold slack at FF" [sta::worst_slack -min -corner fast]]
+foreach kind {added removed resized moved} {
+  puts $stream "\nCells $kind:"
+  foreach item [dict get $figures $kind] {
+    puts $stream "  $item"
+  }
+}
+puts $stream "\nPins over the slew margin:"
+foreach item $over {
+  puts $stream "  $item"
+}
+puts $stream "\nNets rerouted:"
+foreach item [dict get $figures rerouted] {
+  puts $stream "  $item"
+}
+foreach {label file} [list "Cone" $first_reports/6_eco2_cone.rpt \
+                           "Depth through promote, start" $first_reports/6_eco2_depth_before.rpt \
+                           "Depth through promote, ECO 2" $reports/6_eco2_depth_after.rpt] {
+  set input [open $file]
+  puts $stream "\n$label:\n[read $input]"
+  close $input
+}
+
+sta::redirect_string_begin
+foreach pin [endpoint_pins $first_results/6_0_eco2.patch] {
+  report_checks -to $pin -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+  report_checks -to $pin -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+}
+set changed [sta::redirect_string_end]
+puts $stream "Changed paths, SS setup and FF hold, on the final extraction:\n$changed"
+
+sta::redirect_string_begin
+report_checks -path_delay max -corner slow -digits 1
+report_checks -path_delay min -corner fast -digits 1
+set worst_paths [sta::redirect_string_end]
+puts $stream "Block:\n$worst_paths"
+close $stream
+utl::info FLW 843 "ECO 2: record in $reports/6_eco2.rpt"
