@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/post_route.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_DIR)/banned.tcl
+source $::env(ECO_DIR)/eco2/slew.tcl
 
 set db      [ord::get_db]
 set block   [ord::get_db_block]
@@ -30,8 +31,10 @@ report_worst_slack -min
 
 set before [::davos::routed::snapshot]
 
-# Cells and wires of the start, for the record
+# Cells, wires and worst signal slew of the start, for the record
+set start_slew [::davos::eco2::slews [::davos::eco2::slew_limit] {}]
 set stream [open $results/6_0_eco2_start.txt w]
+puts $stream [list slew [dict get $start_slew worst] [dict get $start_slew where] [llength [dict get $start_slew over]]]
 foreach inst [$block getInsts] {
   puts $stream [list cell [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
 }
@@ -183,9 +186,10 @@ utl::info FLW 841 "ECO 2: [llength $added] cells added, [llength $removed] remov
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Each new cell starts at the mean of its loads, the last cell of the cone
-# first, so the cone follows its endpoints. Legalization then moves only the
-# new cells.
+# Each new cell starts at the mean of its load pins, the last cell of the
+# cone first, so the cone follows its endpoints. A macro's pin is taken, not
+# its origin, which lies a macro's width away. Legalization then moves only
+# the new cells.
 foreach inst [lreverse $added] {
   set xs {}
   set ys {}
@@ -195,11 +199,17 @@ foreach inst [lreverse $added] {
     }
     foreach load [[$term getNet] getITerms] {
       if {[$load isInputSignal]} {
-        lassign [[$load getInst] getLocation] x y
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+          lassign [[$load getInst] getLocation] x y
+        }
         lappend xs $x
         lappend ys $y
       }
     }
+  }
+  if {[llength $xs] == 0} {
+    error "eco2: [$inst getName] drives no placed load"
   }
   set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
   set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]

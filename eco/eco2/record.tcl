@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_1_fill.sdc
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(ECO_DIR)/eco2/slew.tcl
 
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -61,6 +62,8 @@ while {[gets $stream line] >= 0} {
     dict set start_cells $name $fields
   } elseif {$kind eq "wire"} {
     dict set start_wires $name $fields
+  } elseif {$kind eq "slew"} {
+    set start_slew [list $name {*}$fields]
   }
 }
 close $stream
@@ -114,32 +117,18 @@ exec python3 $::env(ECO_DIR)/eco2/cone.py depth $results/6_final.v $reports/6_ec
 # ----------------------------------------------------------------------------
 # Signal slew at SS
 # ----------------------------------------------------------------------------
-# Pins on a clock network are left out, since sign-off judges the clock's
-# slew apart. The flow repairs to its margin under the 320 ps limit of the
-# kit's Liberty at SS.
-set limit_ps [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+# The flow repairs to its margin under the kit's limit, and every net that
+# ECO 2 routed must end within it.
+set limit_ps [::davos::eco2::slew_limit]
+set slew [::davos::eco2::slews $limit_ps [dict get $figures rerouted]]
+set over_rerouted {}
 set rerouted_nets [dict create]
 foreach name [dict get $figures rerouted] {
   dict set rerouted_nets $name 1
 }
-set worst [list 0.0 ""]
-set worst_rerouted [list 0.0 ""]
-set over {}
-foreach pin [get_pins -hierarchical *] {
-  if {[llength [get_property $pin clocks]]} {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  set name [get_full_name $pin]
-  if {$slew > [lindex $worst 0]} {
-    set worst [list $slew $name]
-  }
-  if {$slew > $limit_ps} {
-    lappend over [format "%s %.1f" $name $slew]
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [dict exists $rerouted_nets [get_full_name $net]] && $slew > [lindex $worst_rerouted 0]} {
-    set worst_rerouted [list $slew $name]
+foreach item [dict get $slew over] {
+  if {[dict exists $rerouted_nets [lindex $item 2]]} {
+    lappend over_rerouted $item
   }
 }
 
@@ -168,9 +157,11 @@ foreach kind {added removed resized moved} {
   puts $stream [format "%-28s %8d" "Cells $kind" [llength [dict get $figures $kind]]]
 }
 puts $stream [format "%-28s %8d" "Nets rerouted" [llength [dict get $figures rerouted]]]
-puts $stream [format "%-28s %8.1f ps  %s" "Worst signal slew at SS" {*}$worst]
-puts $stream [format "%-28s %8.1f ps  %s" "  on a rerouted net" {*}$worst_rerouted]
-puts $stream [format "%-28s %8d (over %.0f ps)" "  pins over the margin" [llength $over] $limit_ps]
+puts $stream [format "%-28s %8.1f ps  %s" "Start worst signal slew" {*}[lrange $start_slew 0 1]]
+puts $stream [format "%-28s %8.1f ps  %s" "Worst signal slew at SS" [dict get $slew worst] [dict get $slew where]]
+puts $stream [format "%-28s %8.1f ps  %s" "  on a rerouted net" [dict get $slew named_worst] [dict get $slew named_where]]
+puts $stream [format "%-28s %8d (over %.0f ps)" "  pins over the margin" [llength [dict get $slew over]] $limit_ps]
+puts $stream [format "%-28s %8d" "  of them on rerouted nets" [llength $over_rerouted]]
 puts $stream [format "%-28s %8.1f ps" "Worst setup slack at SS" [sta::worst_slack -max -corner slow]]
 puts $stream [format "%-28s %8.1f ps" "Worst hold slack at FF" [sta::worst_slack -min -corner fast]]
 foreach kind {added removed resized moved} {
@@ -180,8 +171,8 @@ foreach kind {added removed resized moved} {
   }
 }
 puts $stream "\nPins over the slew margin:"
-foreach item $over {
-  puts $stream "  $item"
+foreach item [dict get $slew over] {
+  puts $stream [format "  %-40s %6.1f ps  %s" {*}$item]
 }
 puts $stream "\nNets rerouted:"
 foreach item [dict get $figures rerouted] {
