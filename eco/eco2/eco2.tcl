@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/post_route.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_DIR)/banned.tcl
-source $::env(ECO_DIR)/eco2/slew.tcl
+source $::env(ECO_DIR)/eco2/figures.tcl
 
 set db      [ord::get_db]
 set block   [ord::get_db_block]
@@ -31,10 +31,14 @@ report_worst_slack -min
 
 set before [::davos::routed::snapshot]
 
-# Cells, wires and worst signal slew of the start, for the record
-set start_slew [::davos::eco2::slews [::davos::eco2::slew_limit] {}]
+# Cells, wires and figures of the start, for the record
+set start_figures [::davos::eco2::figures {}]
 set stream [open $results/6_0_eco2_start.txt w]
-puts $stream [list slew [dict get $start_slew worst] [dict get $start_slew where] [llength [dict get $start_slew over]]]
+dict for {key value} $start_figures {
+  if {$key ne "slew_detail"} {
+    puts $stream [list figure $key $value]
+  }
+}
 foreach inst [$block getInsts] {
   puts $stream [list cell [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
 }
