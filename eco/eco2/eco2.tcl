@@ -24,6 +24,7 @@ foreach corner {slow fast} {
 }
 unset_timing_derate
 ::davos::clock::report core_clk
+set start_insertion [::davos::eco2::insertion]
 set ::clock_tree_built 1
 source $::env(DAVOS_SDC)
 report_worst_slack -max
@@ -32,7 +33,7 @@ report_worst_slack -min
 set before [::davos::routed::snapshot]
 
 # Cells, wires and figures of the start, for the record
-set start_figures [::davos::eco2::figures {}]
+set start_figures [::davos::eco2::figures $start_insertion {}]
 set stream [open $results/6_0_eco2_start.txt w]
 dict for {key value} $start_figures {
   if {$key ne "slew_detail"} {
@@ -226,10 +227,15 @@ foreach inst [lreverse $added] {
 # Timing repair
 # ----------------------------------------------------------------------------
 # The steps of ::davos::routed::repair, whose incremental global route is
-# already open here
+# already open here. Setup and hold are repaired to the flow's margins or to
+# the start's own worst slack, whichever is less, so that ECO 2 repairs what
+# it made worse and leaves the paths it did not touch as the start has them.
+# With the flow's margins the hold repair buffered 177 untouched endpoints
+# of a stand-in start.
+set margins [::davos::eco2::margins $start_figures]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 2
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+repair_timing -setup -setup_margin [dict get $margins setup] -sequence "sizeup,swap" -skip_last_gasp
+repair_timing -hold -hold_margin [dict get $margins hold] -max_buffer_percent 5
 ::davos::routed::legalize $before
 
 set left {}

@@ -48,22 +48,37 @@ proc ::davos::eco2::slews {limit_ps nets} {
   return $result
 }
 
-# Flow figures of the loaded database on its extraction: setup at SS, hold
-# at FF, failing endpoints, core_clk insertion at SS and the worst signal
-# slew. Needs clock_balance.tcl and post_route.tcl.
-proc ::davos::eco2::figures {nets} {
+# core_clk insertion at SS, taken without derates as the insertion window
+# is specified, so before the constraints set them
+proc ::davos::eco2::insertion {} {
   ::davos::routed::measure core_clk
-  set slew [slews [slew_limit] $nets]
   return [dict create \
+    insertion_min  $::davos::routed::low() \
+    insertion_mean [::davos::routed::mean] \
+    insertion_max  $::davos::routed::high()]
+}
+
+# Flow figures of the loaded database on its extraction and constraints:
+# setup at SS, hold at FF, failing endpoints and the worst signal slew, with
+# the insertion measured before. Needs clock_balance.tcl and post_route.tcl.
+proc ::davos::eco2::figures {insertion nets} {
+  set slew [slews [slew_limit] $nets]
+  return [dict merge [dict create \
     setup_ss        [sta::worst_slack -max -corner slow] \
     hold_ff         [sta::worst_slack -min -corner fast] \
     setup_failing   [sta::endpoint_violation_count max] \
-    hold_failing    [sta::endpoint_violation_count min] \
-    insertion_min   $::davos::routed::low() \
-    insertion_mean  [::davos::routed::mean] \
-    insertion_max   $::davos::routed::high() \
+    hold_failing    [sta::endpoint_violation_count min]] $insertion [dict create \
     slew            [dict get $slew worst] \
     slew_where      [dict get $slew where] \
     slew_over       [llength [dict get $slew over]] \
-    slew_detail     $slew]
+    slew_detail     $slew]]
+}
+
+# Setup and hold margins of ECO 2's repairs: the flow's, or the start's own
+# worst slack at SS and FF where that is less, never below zero
+proc ::davos::eco2::margins {start} {
+  set setup [expr {max(0.0, min($::env(SETUP_SLACK_MARGIN), [dict get $start setup_ss]))}]
+  set hold [expr {max(0.0, min($::env(HOLD_SLACK_MARGIN), [dict get $start hold_ff]))}]
+  utl::info FLW 844 [format "ECO 2: repair margins %.1f ps setup, %.1f ps hold." $setup $hold]
+  return [dict create setup $setup hold $hold]
 }

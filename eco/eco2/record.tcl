@@ -25,6 +25,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/6_final.spef
 }
 unset_timing_derate
+set final_insertion [::davos::eco2::insertion]
 set ::clock_tree_built 1
 source $::env(DAVOS_SDC)
 
@@ -124,7 +125,7 @@ exec python3 $::env(ECO_DIR)/eco2/cone.py depth $results/6_final.v $reports/6_ec
 # ----------------------------------------------------------------------------
 # Timing, insertion and slew
 # ----------------------------------------------------------------------------
-set final_figures [::davos::eco2::figures [dict get $changes rerouted]]
+set final_figures [::davos::eco2::figures $final_insertion [dict get $changes rerouted]]
 set slew [dict get $final_figures slew_detail]
 set limit_ps [::davos::eco2::slew_limit]
 set rerouted_nets [dict create]

@@ -13,6 +13,7 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/post_route.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(ECO_DIR)/eco2/figures.tcl
 
 set block [ord::get_db_block]
 
@@ -33,6 +34,20 @@ report_check_types -max_slew -corner slow -digits 1
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Margins as in eco2.tcl, from the figures of the start that it wrote.
+# ::davos::routed::repair reads them from the environment.
+set start [dict create]
+set stream [open [file join [file dirname $::env(RESULTS_DIR)] eco2_first 6_0_eco2_start.txt]]
+while {[gets $stream line] >= 0} {
+  if {[lindex $line 0] eq "figure"} {
+    dict set start [lindex $line 1] [lindex $line 2]
+  }
+}
+close $stream
+set margins [::davos::eco2::margins $start]
+set ::env(SETUP_SLACK_MARGIN) [dict get $margins setup]
+set ::env(HOLD_SLACK_MARGIN) [dict get $margins hold]
+
 set before [::davos::routed::snapshot]
 ::davos::routed::repair "vt_swap,sizeup,swap"
 ::davos::routed::legalize $before
