@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    puts $stream [list wire [$net getName] [$wire length] [$wire count] [$wire getLength]]
+    puts $stream [list wire [$net getName] [::davos::eco2::wire_key $wire]]
   }
 }
 close $stream

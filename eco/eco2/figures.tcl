@@ -82,3 +82,13 @@ proc ::davos::eco2::margins {start} {
   utl::info FLW 844 [format "ECO 2: repair margins %.1f ps setup, %.1f ps hold." $setup $hold]
   return [dict create setup $setup hold $hold]
 }
+
+# A net's wire as its opcodes and data, so that a rerouted net is told apart
+# from one that kept its wire. getLength is not readable from Tcl.
+proc ::davos::eco2::wire_key {wire} {
+  set key {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend key [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [join $key]
+}

@@ -65,7 +65,7 @@ while {[gets $stream line] >= 0} {
   if {$kind eq "cell" && ![fill [lindex $fields 0]]} {
     dict set start_cells $name $fields
   } elseif {$kind eq "wire"} {
-    dict set start_wires $name $fields
+    dict set start_wires $name [lindex $fields 0]
   } elseif {$kind eq "figure"} {
     dict set start_figures $name [lindex $fields 0]
   }
@@ -99,7 +99,7 @@ dict for {name fields} $start_cells {
   }
 }
 
-# A net is rerouted when it is new or its wire differs in size or length.
+# A net is rerouted when it is new or its wire differs from the start's.
 set clock_rerouted {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -107,7 +107,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set now [list [$wire length] [$wire count] [$wire getLength]]
+  set now [::davos::eco2::wire_key $wire]
   if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $now} {
     dict lappend changes rerouted $name
     if {[$net getSigType] eq "CLOCK"} {
