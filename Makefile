@@ -330,8 +330,8 @@ picture: place
 	python3 flow/picture.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
 
 # Pictures of the frozen and ECO databases
-picture-final: closure eco
-	for variant in closure eco; do \
+picture-final: closure eco eco2
+	for variant in closure eco eco2; do \
 	  dir=$(WORK)/results/asap7/davos_ssd/$$variant; \
 	  PICTURE_ODB=$$dir/6_final.odb PICTURE_BOXES=$$dir/6_final_boxes.txt \
 	    openroad -no_init -threads 1 -exit flow/picture.tcl > $$dir/6_final_picture.log; \
