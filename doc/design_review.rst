@@ -225,7 +225,7 @@ specification, section 15, with promotions decided as before.
        first cycle after. ``tests/eco2_bench.sh`` (a step of ``make ci``)
        plays every run of the patched bench on the patched RTL, then the
        run unreported on the release 1.1 RTL, and fails unless that run
-       ends in a mismatch there. ``tests/eco2_mutants.sh`` plays fourteen
+       ends in a mismatch there. ``tests/eco2_mutants.sh`` plays sixteen
        mutants of the changed lines against the bench and fails if one
        survives.
    * - U2
