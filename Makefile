@@ -242,10 +242,11 @@ ECO2_SCRIPTS := $(sort $(wildcard eco/eco2/*.tcl eco/eco2/*.py))
 
 eco2_synth_key := $(call digest,flow/synth.tcl eco/config.mk,$(eco2_src_key) $(kit_key) $(call section,Design) $(call section,Synthesis) $(DONT_USE))
 eco2_key       := $(call digest,$(ECO2_SCRIPTS),$(eco_key) $(eco2_synth_key))
+eco2_swap_key  := $(call digest,eco/eco2/final/swap.tcl,$(eco2_key))
 
 .PHONY: eco2-synth eco2
 eco2-synth: $(STAMPS)/eco2_synth.$(eco2_synth_key)
-eco2:       $(STAMPS)/eco2.$(eco2_key)
+eco2:       $(STAMPS)/eco2_swap.$(eco2_swap_key)
 
 $(STAMPS)/eco2_synth.$(eco2_synth_key): $(STAMPS)/eco2_src.$(eco2_src_key) $(STAMPS)/kit.$(kit_key)
 	$(call run_stage,eco2_synth,FLOW_VARIANT=eco2_synth VERILOG_FILES='$(ECO2_RTL)' do-yosys-canonicalize do-yosys,$(ORFS_ECO))
@@ -266,6 +267,16 @@ $(STAMPS)/eco2.$(eco2_key): $(STAMPS)/eco.$(eco_key) $(STAMPS)/eco2_synth.$(eco2
 	@rm -f $@
 	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/record.tcl RUN_LOG_NAME_STEM=6_eco2_record,$(ORFS_ECO))
 
+# Setup left by the second route is repaired by flavour swaps on the routed
+# database (eco/eco2/final/swap.tcl), which move no wire, and the final
+# report, GDS and record are written again.
+$(STAMPS)/eco2_swap.$(eco2_swap_key): $(STAMPS)/eco2.$(eco2_key)
+	$(call run_stage,eco2_swap,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/final/swap.tcl RUN_LOG_NAME_STEM=6_eco2_swap,$(ORFS_ECO))
+	@rm -f $@
+	$(call run_stage,eco2_swap,FLOW_VARIANT=eco2 do-6_report do-gds,$(ORFS_ECO))
+	@rm -f $@
+	$(call run_stage,eco2_swap,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/record.tcl RUN_LOG_NAME_STEM=6_eco2_record,$(ORFS_ECO))
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -281,7 +292,7 @@ extraction   = $(shell for file in $(sort $(wildcard $(1)/*.spef)); do \
 
 frozen_views_key := $(call digest,$(VIEWS_FILES),$(closure_key) $(call extraction,build/signoff/davos_ssd/parasitics))
 eco_views_key    := $(call digest,$(VIEWS_FILES),$(eco_key) $(call extraction,build/signoff/davos_ssd_eco/parasitics))
-eco2_views_key   := $(call digest,$(VIEWS_FILES),$(eco2_key) $(call extraction,build/signoff/davos_ssd_eco2/parasitics))
+eco2_views_key   := $(call digest,$(VIEWS_FILES),$(eco2_swap_key) $(call extraction,build/signoff/davos_ssd_eco2/parasitics))
 
 .PHONY: views views-frozen views-eco views-eco2
 views: views-frozen views-eco views-eco2
@@ -299,7 +310,7 @@ $(STAMPS)/views_eco.$(eco_views_key): $(STAMPS)/eco.$(eco_key)
 	@rm -f $(STAMPS)/views_eco.*
 	@touch $@
 
-$(STAMPS)/views_eco2.$(eco2_views_key): $(STAMPS)/eco2.$(eco2_key)
+$(STAMPS)/views_eco2.$(eco2_views_key): $(STAMPS)/eco2_swap.$(eco2_swap_key)
 	bash flow/views.sh eco2 $(ECO2) eco/config.mk build/signoff/davos_ssd_eco2/parasitics $(VIEWS)/eco2
 	@rm -f $(STAMPS)/views_eco2.*
 	@touch $@
