@@ -227,7 +227,9 @@ specification, section 15, with promotions decided as before.
        run unreported on the release 1.1 RTL, and fails unless that run
        ends in a mismatch there. ``tests/eco2_mutants.sh`` plays sixteen
        mutants of the changed lines against the bench and fails if one
-       survives.
+       survives. In r17 sign-off ran the patched bench on the ECO 2
+       netlist (11 of 11 runs pass) and caught the four [[fault]] cases
+       of ECO 2 with the run unreported.
    * - U2
      - A seed write is pending. The 64th new pair of source S, accepted in
        the cycle before the marked descriptor, promotes into slot X at edge
@@ -270,7 +272,10 @@ specification, section 15, with promotions decided as before.
        through promote on the kit-update ECO netlist and on the ECO 2
        netlist (``6_eco2_depth_before.rpt`` and
        ``6_eco2_depth_after.rpt``), and the record compares the two with
-       the setup of the changed paths at SS from sign-off.
+       the setup of the changed paths at SS from sign-off. In r17 the
+       depth is 21 cells through promote to bit 49 of the state write
+       data and 23 to any endpoint, before and after, and the changed
+       paths keep +91.0 ps of setup at SS or more.
 
 3.2 Checked and found to hold
 ------------------------------------------------------------------------------

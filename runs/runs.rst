@@ -44,6 +44,10 @@ r15c   6184efe   final, GDS         +8.6      0          -0.5       n/a       n/
 r15    48e0384   frozen, GDS        +11.7     0          +7.2       n/a       0      11,622
 r15    48e0384   frozen, new kit    -6.4      n/a        +7.9       n/a       0      11,622
 r15    48e0384   ECO, GDS           +8.6      0          +9.6       n/a       0      11,628
+r16    4f9a6cc   frozen, GDS        +11.6     0          +7.3       n/a       0      11,622
+r16    4f9a6cc   ECO, GDS           +10.5     0          +8.8       n/a       0      11,628
+r17a   fd64c69   ECO 2, GDS         -3.0      -3.0       +9.1       n/a       0      11,628
+r17    35d8d0f   ECO 2, GDS         +13.9     0          +9.1       n/a       0      11,628
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -81,3 +85,8 @@ last step run on it. r15 is one make signoff from an empty build folder
 (record r15), with sign-off's slack and routing-rule count and the final
 reports' areas; r15a and r15b were stopped early, and r15c's slack, hold
 and area are the flow's final report, before the closure.
+r16 is the frozen and kit-update ECO databases built again from an empty
+build folder with the route of release 1.2 (record r16), and r17 is ECO 2
+on r16's kit-update ECO database in the same build (record r17); both have
+sign-off's slack and routing-rule count and the final reports' areas. r17a is
+sign-off's reading of ECO 2's database before its last step (record r17).
