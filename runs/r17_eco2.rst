@@ -79,7 +79,17 @@ margin to the SLVT flavour of the same cell, pass by pass. The R, L and SL
 flavours of an ASAP7 cell share every pin and metal shape and differ only in
 the threshold implant (checked on the updated kit's LEFs for the cells
 swapped), so no wire moves and no route is needed. The step fails if setup
-or hold is negative after it; that failure has not been seen on a bad input.
+or hold is negative after it. It was seen to fail on r17a's routed
+database with every SLVT cell added to the cell-use plan's excluded list
+(``DONT_USE_CELLS`` with ``*_ASAP7_75t_SL``), in a scratch build folder:
+
+.. code-block:: text
+
+   [INFO FLW-0851] ECO 2 swap: 0 cells swapped, setup -3.0 ps, hold 9.1 ps
+   Error: swap.tcl, 103 eco2 swap: setup -3.0 ps, hold 9.1 ps left
+
+That input is a routed database of the build (tens of megabytes), so it is
+not kept in tests/cases.
 
 .. code-block:: text
 
