@@ -355,16 +355,34 @@ picture-final: closure eco eco2
 # Every stage to GDS, then the sign-off command and the project's own checks
 # of the targets that it doesn't measure. Both run even if the first fails.
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
+# The stages run one after another, as `make eco2` runs them; each
+# database's sign-off starts as soon as that database is written and runs
+# beside the next stage, so give SIGNOFF_ARGS a -j that leaves the flow's
+# eight threads their cores (-j 7 on 15). Each sign-off's output goes to
+# build/signoff_make/NAME.log and is printed when all have ended.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff_make
+signoff_one = ( s=0; signoff run signoff/$(1).toml $(SIGNOFF_ARGS) || s=1; \
+	  bash tests/signoff_checks.sh $(2) || s=1; exit $$s ) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 .PHONY: signoff
-signoff: closure eco eco2
-	status=0; \
-	signoff run signoff/davos_ssd.toml $(SIGNOFF_ARGS) || status=1; \
-	bash tests/signoff_checks.sh closure || status=1; \
-	signoff run signoff/davos_ssd_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	bash tests/signoff_checks.sh eco || status=1; \
-	signoff run signoff/davos_ssd_eco2.toml $(SIGNOFF_ARGS) || status=1; \
-	bash tests/signoff_checks.sh eco2 || status=1; \
+signoff:
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	status=0; pids=""; \
+	if $(MAKE) closure; then \
+	  $(call signoff_one,davos_ssd,closure) & pids="$$pids $$!"; \
+	  if $(MAKE) eco; then \
+	    $(call signoff_one,davos_ssd_eco,eco) & pids="$$pids $$!"; \
+	    if $(MAKE) eco2; then \
+	      $(call signoff_one,davos_ssd_eco2,eco2) & pids="$$pids $$!"; \
+	    else status=1; fi; \
+	  else status=1; fi; \
+	else status=1; fi; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in davos_ssd davos_ssd_eco davos_ssd_eco2; do \
+	  if [ -f $(SIGNOFF_LOGS)/$$name.log ]; then \
+	    echo "=== sign-off and own checks of $$name"; cat $(SIGNOFF_LOGS)/$$name.log; \
+	  else echo "=== $$name: not signed off, its stage failed"; fi; \
+	done; \
 	exit $$status
 
 # The frozen database on the updated kit, before the ECO
