@@ -44,11 +44,16 @@ for tool in yosys iverilog vvp; do
   command -v "$tool" > /dev/null || fail "$tool not found on PATH"
 done
 
+shopt -s nullglob
+sources=("$rtl_dir"/*.sv)
+shopt -u nullglob
+[ ${#sources[@]} -gt 0 ] || fail "no RTL in $rtl_dir"
+
 # A bad input is applied to a copy
 if [ -n "$patch_file" ]; then
   [ -f "$patch_file" ] || fail "no patch $patch_file"
   mkdir -p "$build/rtl"
-  cp "$rtl_dir"/*.sv "$build/rtl/" 2> /dev/null || fail "no RTL in $rtl_dir"
+  cp "${sources[@]}" "$build/rtl/"
   patch -p1 -s -d "$build/rtl" < "$patch_file" > "$build/patch.log" 2>&1 \
     || fail "$patch_file does not apply to $rtl_dir, see $build/patch.log"
   rtl_dir=$build/rtl
@@ -59,9 +64,7 @@ rtl=("$rtl_dir"/*.sv)
 macros=(tb/macros/*.sv)
 shopt -u nullglob
 
-if [ ${#rtl[@]} -eq 0 ] || [ ${#macros[@]} -eq 0 ]; then
-  fail "no RTL in $rtl_dir or no macro models in tb/macros/"
-fi
+[ ${#macros[@]} -gt 0 ] || fail "no macro models in tb/macros/"
 
 if [ -f tb/cells/ICGx1_ASAP7_75t_R.sv ]; then
   icg=tb/cells/ICGx1_ASAP7_75t_R.sv
