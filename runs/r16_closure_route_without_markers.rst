@@ -190,5 +190,30 @@ Power (mW)                      120.2            120.2            120.4         
 Router markers, closure route   1,004            0                n/a              n/a
 ==============================  ===============  ===============  ===============  ===============
 
-Not run: ``make signoff-before`` (the frozen database timed on the updated
-kit) was not run on r16's build.
+Frozen database on the updated kit (before the ECO)
+==============================================================================
+
+The two commands of ``make signoff-before`` ran later on r16's build (run
+r16b, sign-off command 1.6d, ``-j 4`` added):
+``signoff run signoff/davos_ssd_eco.toml -D database=closure --out
+build/signoff/before -j 4`` and ``SIGNOFF_OUT=build/signoff/before bash
+tests/signoff_checks.sh before``. They fail, as they must on a database
+that the ECO has not yet repaired:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 253 s
+           fail setup/func/SS: -0.006432 ns (at least 0), ingress_stage/update_source[104]$_DFF_P_/QN to watch/forward_newer$_DFF_P_/D; 24 of 17598 endpoints miss, by 0.05254 ns in all
+   SIGNOFF FAIL davos_ssd_eco (not signed off): 28 passed; failed: frozen, slack; not applicable: antenna, rebuilt, levels, faults
+   clock_insertion: FAIL 9 sinks over 350.0 ps
+   before: 13 passed, 1 failed
+
+The updated kit takes setup at SS from +11.6 to -6.4 ps (24 endpoints,
+52.5 ps in all) and ``core_clk``'s insertion at SS to a maximum of 350.4 ps
+and a mean of 338.1 ps, with 9 sinks over the 350 ps cap; hold at FF is
++8.1 ps, the worst signal slew at SS 299.8 ps at ``place4258/A``, port skew
+13.1 ps, clock slew 30.5 ps, power 120.4 mW and static drop 1.36% and
+1.47%. All but hold are r15's figures on the updated kit to the digit
+shown (record r15); hold at FF reads +8.1 ps against r15's +7.9 ps, as the
+closure route of r16 went on where r15's stopped. ``frozen`` fails with an
+error because the configuration compares the database with itself.

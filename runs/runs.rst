@@ -46,6 +46,7 @@ r15    48e0384   frozen, new kit    -6.4      n/a        +7.9       n/a       0 
 r15    48e0384   ECO, GDS           +8.6      0          +9.6       n/a       0      11,628
 r16    4f9a6cc   frozen, GDS        +11.6     0          +7.3       n/a       0      11,622
 r16    4f9a6cc   ECO, GDS           +10.5     0          +8.8       n/a       0      11,628
+r16b   35d8d0f   frozen, new kit    -6.4      -52.5      +8.1       n/a       0      11,622
 r17a   fd64c69   ECO 2, GDS         -3.0      -3.0       +9.1       n/a       0      11,628
 r17    35d8d0f   ECO 2, GDS         +13.9     0          +9.1       n/a       0      11,628
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
@@ -90,3 +91,6 @@ build folder with the route of release 1.2 (record r16), and r17 is ECO 2
 on r16's kit-update ECO database in the same build (record r17); both have
 sign-off's slack and routing-rule count and the final reports' areas. r17a is
 sign-off's reading of ECO 2's database before its last step (record r17).
+r16b is r16's frozen database timed on the updated kit by the commands of
+``make signoff-before`` (record r16), with sign-off's slack and
+routing-rule count.
