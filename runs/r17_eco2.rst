@@ -202,6 +202,7 @@ that the runs above renewed (runs/signoff.csv, committed with commit
 ECO 2's abstract is byte for byte the kit-update ECO's. CI (``.ci/run`` in
 a clean clone of commit ab2d512, empty HOME): 10 passed, 0 failed in 754 s.
 
-Not run: one ``make signoff`` of the three databases from an empty build
-folder, and ``make signoff-before`` on r16's build.
+Not run in r17: one ``make signoff`` of the three databases from an empty
+build folder, and ``make signoff-before`` on r16's build. Both ran later,
+as runs r18 and r16b.
 

@@ -49,6 +49,9 @@ r16    4f9a6cc   ECO, GDS           +10.5     0          +8.8       n/a       0 
 r16b   35d8d0f   frozen, new kit    -6.4      -52.5      +8.1       n/a       0      11,622
 r17a   fd64c69   ECO 2, GDS         -3.0      -3.0       +9.1       n/a       0      11,628
 r17    35d8d0f   ECO 2, GDS         +13.9     0          +9.1       n/a       0      11,628
+r18    74a2b84   frozen, GDS        +11.6     0          +7.3       n/a       0      11,622
+r18    74a2b84   ECO, GDS           +10.5     0          +8.8       n/a       0      11,628
+r18    74a2b84   ECO 2, GDS         +13.9     0          +9.1       n/a       0      11,628
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -94,3 +97,6 @@ sign-off's reading of ECO 2's database before its last step (record r17).
 r16b is r16's frozen database timed on the updated kit by the commands of
 ``make signoff-before`` (record r16), with sign-off's slack and
 routing-rule count.
+r18 is the three databases of release 1.2 from one make signoff in an empty
+build folder (record r18), with sign-off's slack and routing-rule count and
+the final reports' areas; its databases and netlists are byte for byte r16's and r17's.
