@@ -345,3 +345,24 @@ class PairIndex:
                 self.claim(other)
             return pair, partners
         raise AssertionError('no pair fits the filter construction')
+
+    # A pair at bit bit of its word in bank bank, with a partner in every
+    # other bank as above, and a pair ahead of it that sets another bit of
+    # that word and meets it in no other bank.
+    def behind_in_word(self, bank, bit):
+        others = [b for b in range(DEPTH) if b != bank]
+        for word in range(128):
+            if not self.banks[bank].get((word << 6) | bit):
+                continue
+            try:
+                pair, partners = self.false_positive(banks=others, match=(bank, (word << 6) | bit))
+            except AssertionError:
+                continue
+            for other_bit in range(64):
+                if other_bit == bit:
+                    continue
+                for ahead in self.banks[bank].get((word << 6) | other_bit, []):
+                    if ahead not in self.taken and self.free(ahead):
+                        self.claim(ahead)
+                        return pair, partners, ahead
+        raise AssertionError('no pair fits the forwarded word construction')

@@ -193,6 +193,26 @@ def false_positives(run, pairs, banks, gaps):
     check_new(run, start, tags, 0)
 
 
+def forwarded_words(run, pairs, bits):
+    # In each bank, a pair right behind one that writes another bit of its
+    # word, so that it takes the word from the forwarding. Its bits in the
+    # other banks are set by partners, so it tests new only while the
+    # forwarded word keeps its bit clear.
+    start = run.now
+    tags = []
+    for bank in range(DEPTH):
+        for bit in bits:
+            pair, partners, ahead = pairs.behind_in_word(bank, bit)
+            for partner in partners.values():
+                run.send(*partner)
+            run.gap(2)
+            run.send(*ahead)
+            tags.append(run.next_tag())
+            run.send(*pair, tag=tags[-1])
+            run.gap(2)
+    check_new(run, start, tags, 1)
+
+
 def send_until_promoted(run, src, slot, dport, gaps, tag=None, limit=20000, base=None):
     # An entry left in the slot by another source could refuse the
     # promotion, so it is cleared first.
@@ -692,6 +712,10 @@ NEW_SOURCE_SEEDS = (0x8BADF00DDEADBEEF, 0x1357924680ACE0BD, 0xA5A5A5A55A5A5A5A, 
 LOADED_PAIR_SEEDS   = (0x243F6A8885A308D3, 0x13198A2E03707344, 0xA4093822299F31D0, 0x082EFA98EC4E6C89)
 LOADED_SOURCE_SEEDS = (0x452821E638D01377, 0xBE5466CF34E90C6C, 0xC0AC29B7C97C50DD, 0x3F84D5B5B5470917)
 
+# every bit opposite to the loaded seeds
+COMPLEMENT_PAIR_SEEDS   = tuple(~seed & MASK64 for seed in LOADED_PAIR_SEEDS)
+COMPLEMENT_SOURCE_SEEDS = tuple(~seed & MASK64 for seed in LOADED_SOURCE_SEEDS)
+
 
 def write_seeds(run, pair_seeds, source_seeds):
     for unit in range(DEPTH):
@@ -832,6 +856,29 @@ def seeds(run):
     epoch_crossing(run, pairs, sources, pool, 2, 5, 7374, late=2)
     read_counters(run)
     read_watch_table(run)
+
+    # The same under the complement of the loaded seeds, so that every bit
+    # of every active seed has stood at 0 and at 1 under a collision in its
+    # bank or row. The crossings, with the last old pair one edge ahead of
+    # the mark, take the banks and rows that no other crossing takes there.
+    write_seeds(run, COMPLEMENT_PAIR_SEEDS, COMPLEMENT_SOURCE_SEEDS)
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(pool.fresh(), pool.fresh(), 3389)
+    run.drain()
+    if run.model.seed_active != list(COMPLEMENT_PAIR_SEEDS + COMPLEMENT_SOURCE_SEEDS):
+        raise AssertionError('seeds: complement seeds not active')
+    pairs = PairIndex(1 << 43, 24576, seeds=COMPLEMENT_PAIR_SEEDS)
+    sources = SourceIndex(1 << 44, 8192, seeds=COMPLEMENT_SOURCE_SEEDS)
+    false_positives(run, pairs, range(DEPTH), (0,))
+    forwarded_words(run, pairs, (17, 46))
+    run.new_epoch()
+    run.drain()
+    for row in range(DEPTH):
+        row_minimum(run, sources, row, (row + 3) % 4, 3 + row, (0, 1), pool, 7375, follow_ups=0)
+    for last_row in (0, 1, 3):
+        epoch_crossing(run, pairs, sources, pool, last_row, 5, 7375, late=1)
+    read_counters(run)
 
 
 # ============================================================================
