@@ -115,6 +115,17 @@ def next_epoch_change(run, earliest):
         edge += 1
 
 
+def expect_slot_events(run, slot, since, wanted):
+    # Table events in one slot from edge since on, as (edges after the first
+    # of them, event), against the timing that a case is built for
+    events = [(edge, text.rsplit(' slot', 1)[0]) for edge, text in run.model.events
+              if edge >= since and text.endswith(' slot %d' % slot)]
+    first = events[0][0] if events else 0
+    seen = [(edge - first, text) for edge, text in events]
+    if seen != wanted:
+        raise AssertionError('%s: slot %d events %s, not %s' % (run.name, slot, seen, wanted))
+
+
 def align_ring_and_descriptors(run):
     run.drain_ring()
     run.drain_descriptors()
@@ -1064,6 +1075,63 @@ def ring(run):
     run.write(REG_WATCH_CMD, 2)
     run.drain()
     run.write(REG_THRESHOLD, 3)
+    drain_reports(run)
+
+    # A descriptor two edges behind a promotion and one behind a ring write,
+    # both into its slot, takes the entry of the ring write: a valid entry
+    # never replaced after a promotion that replaced, so it promotes, and an
+    # invalid entry after a promotion into an empty slot, so it promotes
+    # without the replaced bit. Then a ring write that invalidates the entry
+    # of a source two edges ahead of its next pair, which misses and
+    # promotes again.
+    run.write(REG_THRESHOLD, 3)
+    epoch_now = run.model.epoch_count
+    used = set()
+    for replaced in (1, 0):
+        first, second, holder = pool.sharing_slot(3, avoid_slots=used)
+        slot = slot_of(first)
+        used.add(slot)
+        if replaced:
+            table_write(run, slot, holder, (1 << 63) | (2 << 32) | epoch_now)
+            wait_for_table(run)
+        for _ in range(2):
+            for src in (first, second):
+                run.send(src, pool.fresh(), 1437)
+                run.gap(3)
+        run.drain()
+        table_write(run, slot, pool.fresh(), (replaced << 63) | (5 << 32) | epoch_now, command=False)
+        align_ring_and_descriptors(run)
+        since = run.now
+        run.model.trace = True
+        run.send(first, pool.fresh(), 1437)
+        run.gap(1)
+        run.send(second, pool.fresh(), 1437)
+        run.ring_idle(6)
+        run.write(REG_WATCH_CMD, 2)
+        run.drain()
+        run.model.trace = False
+        expect_slot_events(run, slot, since, [(0, 'promote'), (1, 'ring table write'), (2, 'promote')])
+        table_read(run, slot)
+
+    taken = used | set(s for s in range(64) if run.model.watch.valid[s])
+    source = pool.distinct_slots(1, avoid_slots=taken)[0]
+    slot = slot_of(source)
+    for _ in range(3):
+        run.send(source, pool.fresh(), 1438)
+        run.gap(3)
+    run.drain()
+    table_write(run, slot, source, (7 << 32) | epoch_now, command=False)
+    align_ring_and_descriptors(run)
+    since = run.now
+    run.model.trace = True
+    run.ring_idle(3)
+    run.write(REG_WATCH_CMD, 2)
+    run.send(source, pool.fresh(), 1438)
+    run.drain()
+    run.model.trace = False
+    expect_slot_events(run, slot, since, [(0, 'ring table write'), (2, 'promote')])
+    table_read(run, slot)
+    read_counters(run)
     drain_reports(run)
 
     run.write(REG_THRESHOLD, 5)
