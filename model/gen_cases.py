@@ -1318,6 +1318,29 @@ def core_reset(run):
     read_counters(run)
     run.drain()
 
+    # The last pair ahead of a reset tests new after it, with its bits in
+    # every bank but one set again by partners. A bank that kept or wrote
+    # its word through the reset would show the pair as seen.
+    pairs = PairIndex(1 << 45, 8192)
+    start = run.now
+    tags = []
+    for bank in range(DEPTH):
+        pair, partners = pairs.false_positive(banks=[b for b in range(DEPTH) if b != bank])
+        run.send(*pair)
+        run.drain()
+        run.core_rst_n = 0
+        run.advance(5)
+        run.core_rst_n = 1
+        run.advance(2)
+        for partner in partners.values():
+            run.send(*partner)
+        tags.append(run.next_tag())
+        run.send(*pair, tag=tags[-1])
+        run.drain()
+    check_new(run, start, tags, 1)
+    read_counters(run)
+    run.drain()
+
 
 # ============================================================================
 # ts_reset
