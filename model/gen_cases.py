@@ -1134,6 +1134,53 @@ def ring(run):
     read_counters(run)
     drain_reports(run)
 
+    # Under a threshold that no source meets, a ring write of a source into
+    # its own slot is a hit for its descriptor one edge behind, which takes
+    # the write from the forwarding. A source that another has since
+    # replaced gets no hit from that ring write, with its one new pair under
+    # a threshold of 3.
+    run.write(REG_THRESHOLD, 0xFFFF)
+    taken |= set(s for s in range(64) if run.model.watch.valid[s])
+    source = pool.distinct_slots(1, avoid_slots=taken)[0]
+    slot = slot_of(source)
+    taken.add(slot)
+    table_write(run, slot, source, (1 << 63) | (4 << 32) | epoch_now, command=False)
+    align_ring_and_descriptors(run)
+    since = run.now
+    run.model.trace = True
+    run.ring_idle(4)
+    run.write(REG_WATCH_CMD, 2)
+    tag = run.next_tag()
+    run.send(source, pool.fresh(), 1439, tag=tag)
+    run.drain()
+    run.model.trace = False
+    # The descriptor is accepted at edge since + 1 and decides at since + 9
+    written = [edge - since for edge, text in run.model.events
+               if edge >= since and text == 'ring table write slot %d' % slot]
+    if written != [8] or not (verdict_of(run, since, tag) >> 22) & 1:
+        raise AssertionError('ring: no hit from the forwarded ring write')
+
+    holder, rival = pool.sharing_slot(2, avoid_slots=taken)
+    slot = slot_of(holder)
+    table_write(run, slot, holder, (1 << 63) | (4 << 32) | epoch_now)
+    wait_for_table(run)
+    run.write(REG_THRESHOLD, 3)
+    for _ in range(3):
+        run.send(rival, pool.fresh(), 1439)
+        run.gap(3)
+    run.drain()
+    if entry_count(run.model, slot, rival) is None:
+        raise AssertionError('ring: rival not promoted over the written entry')
+    start = run.now
+    tag = run.next_tag()
+    run.send(holder, pool.fresh(), 1439, tag=tag)
+    run.drain()
+    if (verdict_of(run, start, tag) >> 22) & 1:
+        raise AssertionError('ring: replaced source still watched')
+    table_read(run, slot)
+    read_counters(run)
+    drain_reports(run)
+
     run.write(REG_THRESHOLD, 5)
     run.packet([(1, header(TYPE_READ, REG_THRESHOLD, 0, reserved=run.next_serial()))])
     run.packet([(1, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial()))])
