@@ -1388,6 +1388,32 @@ def core_reset(run):
     read_counters(run)
     run.drain()
 
+    # The sketch rows clear at a reset too. A source counted ahead of the
+    # reset promotes after it at the threshold, with its minimum from the
+    # row under test, whose partner adds 1 there and the others 2 elsewhere.
+    sources = SourceIndex(1 << 46, 8192)
+    for row in range(DEPTH):
+        target, partners = sources.target()
+        for _ in range(3):
+            run.send(target, pool.fresh(), 81)
+        run.drain()
+        run.core_rst_n = 0
+        run.advance(5)
+        run.core_rst_n = 1
+        run.advance(3)
+        run.write(REG_THRESHOLD, 5)
+        run.drain_ring()
+        inflate(run, partners, row, pool, 81)
+        run.drain_descriptors()
+        send_until_promoted(run, target, sources.slots[target], 81, (1,))
+        run.drain()
+        if check_row_minimum(run, target, row) != 5:
+            raise AssertionError('core_reset: row %d target promoted at %s after the reset'
+                                 % (row, run.model.promotions[-1][3]))
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
 
 # ============================================================================
 # ts_reset
