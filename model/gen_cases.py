@@ -1181,6 +1181,34 @@ def ring(run):
     read_counters(run)
     drain_reports(run)
 
+    # A table write waits behind eight promotions at consecutive edges, and
+    # a WATCH_STATE write lands meanwhile. The table takes the state latched
+    # by the command.
+    run.write(REG_THRESHOLD, 1)
+    taken |= set(s for s in range(64) if run.model.watch.valid[s])
+    burst = pool.distinct_slots(9, avoid_slots=taken)
+    slot = slot_of(burst.pop())
+    latched = (1 << 63) | (6 << 32) | epoch_now
+    table_write(run, slot, pool.fresh(), latched, command=False)
+    align_ring_and_descriptors(run)
+    since = run.now
+    run.model.trace = True
+    for src in burst:
+        run.send(src, pool.fresh(), 1440)
+    run.ring_idle(6)
+    run.write(REG_WATCH_CMD, 2)
+    run.write(REG_WATCH_STATE, (1 << 63) | (7 << 32) | epoch_now)
+    run.drain()
+    run.model.trace = False
+    written = [edge - since for edge, text in run.model.events
+               if edge >= since and text == 'ring table write slot %d' % slot]
+    if written != [17] or run.model.watch.macro[slot][1] != latched & ((1 << 63) - 1):
+        raise AssertionError('ring: table write at %s, not after the burst with the latched state'
+                             % written)
+    table_read(run, slot)
+    read_counters(run)
+    drain_reports(run)
+
     run.write(REG_THRESHOLD, 5)
     run.packet([(1, header(TYPE_READ, REG_THRESHOLD, 0, reserved=run.next_serial()))])
     run.packet([(1, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial()))])
