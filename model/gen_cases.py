@@ -1442,6 +1442,24 @@ def core_reset(run):
     read_counters(run)
     run.drain()
 
+    # A reset whose first reset edge finds the last flit of a packet in the
+    # node's stage. That flit is not forwarded, and ring_out_last stays low
+    # with ring_out_valid.
+    ring_origin = run.now
+    for _ in range(12):
+        run.report_blank(hop=1)
+    reset_at = ring_origin + 22
+    release_at = reset_at + 5
+    while run.now < release_at + 30:
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        run.cycle()
+    run.drain()
+    if not run.stimuli[reset_at + 1].ring_last:
+        raise AssertionError('core_reset: no last flit in the stage at the reset edge')
+
 
 # ============================================================================
 # ts_reset
