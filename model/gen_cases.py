@@ -115,6 +115,17 @@ def next_epoch_change(run, earliest):
         edge += 1
 
 
+def expect_slot_events(run, slot, since, wanted):
+    # Table events in one slot from edge since on, as (edges after the first
+    # of them, event), against the timing that a case is built for
+    events = [(edge, text.rsplit(' slot', 1)[0]) for edge, text in run.model.events
+              if edge >= since and text.endswith(' slot %d' % slot)]
+    first = events[0][0] if events else 0
+    seen = [(edge - first, text) for edge, text in events]
+    if seen != wanted:
+        raise AssertionError('%s: slot %d events %s, not %s' % (run.name, slot, seen, wanted))
+
+
 def align_ring_and_descriptors(run):
     run.drain_ring()
     run.drain_descriptors()
@@ -191,6 +202,26 @@ def false_positives(run, pairs, banks, gaps):
         run.send(*pair, tag=tags[-1])
         run.gap(k % 2)
     check_new(run, start, tags, 0)
+
+
+def forwarded_words(run, pairs, bits):
+    # In each bank, a pair right behind one that writes another bit of its
+    # word, so that it takes the word from the forwarding. Its bits in the
+    # other banks are set by partners, so it tests new only while the
+    # forwarded word keeps its bit clear.
+    start = run.now
+    tags = []
+    for bank in range(DEPTH):
+        for bit in bits:
+            pair, partners, ahead = pairs.behind_in_word(bank, bit)
+            for partner in partners.values():
+                run.send(*partner)
+            run.gap(2)
+            run.send(*ahead)
+            tags.append(run.next_tag())
+            run.send(*pair, tag=tags[-1])
+            run.gap(2)
+    check_new(run, start, tags, 1)
 
 
 def send_until_promoted(run, src, slot, dport, gaps, tag=None, limit=20000, base=None):
@@ -692,6 +723,10 @@ NEW_SOURCE_SEEDS = (0x8BADF00DDEADBEEF, 0x1357924680ACE0BD, 0xA5A5A5A55A5A5A5A, 
 LOADED_PAIR_SEEDS   = (0x243F6A8885A308D3, 0x13198A2E03707344, 0xA4093822299F31D0, 0x082EFA98EC4E6C89)
 LOADED_SOURCE_SEEDS = (0x452821E638D01377, 0xBE5466CF34E90C6C, 0xC0AC29B7C97C50DD, 0x3F84D5B5B5470917)
 
+# every bit opposite to the loaded seeds
+COMPLEMENT_PAIR_SEEDS   = tuple(~seed & MASK64 for seed in LOADED_PAIR_SEEDS)
+COMPLEMENT_SOURCE_SEEDS = tuple(~seed & MASK64 for seed in LOADED_SOURCE_SEEDS)
+
 
 def write_seeds(run, pair_seeds, source_seeds):
     for unit in range(DEPTH):
@@ -832,6 +867,29 @@ def seeds(run):
     epoch_crossing(run, pairs, sources, pool, 2, 5, 7374, late=2)
     read_counters(run)
     read_watch_table(run)
+
+    # The same under the complement of the loaded seeds, so that every bit
+    # of every active seed has stood at 0 and at 1 under a collision in its
+    # bank or row. The crossings, with the last old pair one edge ahead of
+    # the mark, take the banks and rows that no other crossing takes there.
+    write_seeds(run, COMPLEMENT_PAIR_SEEDS, COMPLEMENT_SOURCE_SEEDS)
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(pool.fresh(), pool.fresh(), 3389)
+    run.drain()
+    if run.model.seed_active != list(COMPLEMENT_PAIR_SEEDS + COMPLEMENT_SOURCE_SEEDS):
+        raise AssertionError('seeds: complement seeds not active')
+    pairs = PairIndex(1 << 43, 24576, seeds=COMPLEMENT_PAIR_SEEDS)
+    sources = SourceIndex(1 << 44, 8192, seeds=COMPLEMENT_SOURCE_SEEDS)
+    false_positives(run, pairs, range(DEPTH), (0,))
+    forwarded_words(run, pairs, (17, 46))
+    run.new_epoch()
+    run.drain()
+    for row in range(DEPTH):
+        row_minimum(run, sources, row, (row + 3) % 4, 3 + row, (0, 1), pool, 7375, follow_ups=0)
+    for last_row in (0, 1, 3):
+        epoch_crossing(run, pairs, sources, pool, last_row, 5, 7375, late=1)
+    read_counters(run)
 
 
 # ============================================================================
@@ -1019,6 +1077,138 @@ def ring(run):
     run.write(REG_THRESHOLD, 3)
     drain_reports(run)
 
+    # A descriptor two edges behind a promotion and one behind a ring write,
+    # both into its slot, takes the entry of the ring write: a valid entry
+    # never replaced after a promotion that replaced, so it promotes, and an
+    # invalid entry after a promotion into an empty slot, so it promotes
+    # without the replaced bit. Then a ring write that invalidates the entry
+    # of a source two edges ahead of its next pair, which misses and
+    # promotes again.
+    run.write(REG_THRESHOLD, 3)
+    epoch_now = run.model.epoch_count
+    used = set()
+    for replaced in (1, 0):
+        first, second, holder = pool.sharing_slot(3, avoid_slots=used)
+        slot = slot_of(first)
+        used.add(slot)
+        if replaced:
+            table_write(run, slot, holder, (1 << 63) | (2 << 32) | epoch_now)
+            wait_for_table(run)
+        for _ in range(2):
+            for src in (first, second):
+                run.send(src, pool.fresh(), 1437)
+                run.gap(3)
+        run.drain()
+        table_write(run, slot, pool.fresh(), (replaced << 63) | (5 << 32) | epoch_now, command=False)
+        align_ring_and_descriptors(run)
+        since = run.now
+        run.model.trace = True
+        run.send(first, pool.fresh(), 1437)
+        run.gap(1)
+        run.send(second, pool.fresh(), 1437)
+        run.ring_idle(6)
+        run.write(REG_WATCH_CMD, 2)
+        run.drain()
+        run.model.trace = False
+        expect_slot_events(run, slot, since, [(0, 'promote'), (1, 'ring table write'), (2, 'promote')])
+        table_read(run, slot)
+
+    taken = used | set(s for s in range(64) if run.model.watch.valid[s])
+    source = pool.distinct_slots(1, avoid_slots=taken)[0]
+    slot = slot_of(source)
+    for _ in range(3):
+        run.send(source, pool.fresh(), 1438)
+        run.gap(3)
+    run.drain()
+    table_write(run, slot, source, (7 << 32) | epoch_now, command=False)
+    align_ring_and_descriptors(run)
+    since = run.now
+    run.model.trace = True
+    run.ring_idle(3)
+    run.write(REG_WATCH_CMD, 2)
+    run.send(source, pool.fresh(), 1438)
+    run.drain()
+    run.model.trace = False
+    expect_slot_events(run, slot, since, [(0, 'ring table write'), (2, 'promote')])
+    table_read(run, slot)
+    read_counters(run)
+    drain_reports(run)
+
+    # Under a threshold that no source meets, a ring write of a source into
+    # its own slot is a hit for its descriptor one edge behind, which takes
+    # the write from the forwarding. A source that another has since
+    # replaced gets no hit from that ring write, with its one new pair under
+    # a threshold of 3.
+    run.write(REG_THRESHOLD, 0xFFFF)
+    taken |= set(s for s in range(64) if run.model.watch.valid[s])
+    source = pool.distinct_slots(1, avoid_slots=taken)[0]
+    slot = slot_of(source)
+    taken.add(slot)
+    table_write(run, slot, source, (1 << 63) | (4 << 32) | epoch_now, command=False)
+    align_ring_and_descriptors(run)
+    since = run.now
+    run.model.trace = True
+    run.ring_idle(4)
+    run.write(REG_WATCH_CMD, 2)
+    tag = run.next_tag()
+    run.send(source, pool.fresh(), 1439, tag=tag)
+    run.drain()
+    run.model.trace = False
+    # The descriptor is accepted at edge since + 1 and decides at since + 9
+    written = [edge - since for edge, text in run.model.events
+               if edge >= since and text == 'ring table write slot %d' % slot]
+    if written != [8] or not (verdict_of(run, since, tag) >> 22) & 1:
+        raise AssertionError('ring: no hit from the forwarded ring write')
+
+    holder, rival = pool.sharing_slot(2, avoid_slots=taken)
+    slot = slot_of(holder)
+    table_write(run, slot, holder, (1 << 63) | (4 << 32) | epoch_now)
+    wait_for_table(run)
+    run.write(REG_THRESHOLD, 3)
+    for _ in range(3):
+        run.send(rival, pool.fresh(), 1439)
+        run.gap(3)
+    run.drain()
+    if entry_count(run.model, slot, rival) is None:
+        raise AssertionError('ring: rival not promoted over the written entry')
+    start = run.now
+    tag = run.next_tag()
+    run.send(holder, pool.fresh(), 1439, tag=tag)
+    run.drain()
+    if (verdict_of(run, start, tag) >> 22) & 1:
+        raise AssertionError('ring: replaced source still watched')
+    table_read(run, slot)
+    read_counters(run)
+    drain_reports(run)
+
+    # A table write waits behind eight promotions at consecutive edges, and
+    # a WATCH_STATE write lands meanwhile. The table takes the state latched
+    # by the command.
+    run.write(REG_THRESHOLD, 1)
+    taken |= set(s for s in range(64) if run.model.watch.valid[s])
+    burst = pool.distinct_slots(9, avoid_slots=taken)
+    slot = slot_of(burst.pop())
+    latched = (1 << 63) | (6 << 32) | epoch_now
+    table_write(run, slot, pool.fresh(), latched, command=False)
+    align_ring_and_descriptors(run)
+    since = run.now
+    run.model.trace = True
+    for src in burst:
+        run.send(src, pool.fresh(), 1440)
+    run.ring_idle(6)
+    run.write(REG_WATCH_CMD, 2)
+    run.write(REG_WATCH_STATE, (1 << 63) | (7 << 32) | epoch_now)
+    run.drain()
+    run.model.trace = False
+    written = [edge - since for edge, text in run.model.events
+               if edge >= since and text == 'ring table write slot %d' % slot]
+    if written != [17] or run.model.watch.macro[slot][1] != latched & ((1 << 63) - 1):
+        raise AssertionError('ring: table write at %s, not after the burst with the latched state'
+                             % written)
+    table_read(run, slot)
+    read_counters(run)
+    drain_reports(run)
+
     run.write(REG_THRESHOLD, 5)
     run.packet([(1, header(TYPE_READ, REG_THRESHOLD, 0, reserved=run.next_serial()))])
     run.packet([(1, header(TYPE_WRITE, REG_THRESHOLD, 0, reserved=run.next_serial()))])
@@ -1202,6 +1392,73 @@ def core_reset(run):
     run.drain()
     read_counters(run)
     run.drain()
+
+    # The last pair ahead of a reset tests new after it, with its bits in
+    # every bank but one set again by partners. A bank that kept or wrote
+    # its word through the reset would show the pair as seen.
+    pairs = PairIndex(1 << 45, 8192)
+    start = run.now
+    tags = []
+    for bank in range(DEPTH):
+        pair, partners = pairs.false_positive(banks=[b for b in range(DEPTH) if b != bank])
+        run.send(*pair)
+        run.drain()
+        run.core_rst_n = 0
+        run.advance(5)
+        run.core_rst_n = 1
+        run.advance(2)
+        for partner in partners.values():
+            run.send(*partner)
+        tags.append(run.next_tag())
+        run.send(*pair, tag=tags[-1])
+        run.drain()
+    check_new(run, start, tags, 1)
+    read_counters(run)
+    run.drain()
+
+    # The sketch rows clear at a reset too. A source counted ahead of the
+    # reset promotes after it at the threshold, with its minimum from the
+    # row under test, whose partner adds 1 there and the others 2 elsewhere.
+    sources = SourceIndex(1 << 46, 8192)
+    for row in range(DEPTH):
+        target, partners = sources.target()
+        for _ in range(3):
+            run.send(target, pool.fresh(), 81)
+        run.drain()
+        run.core_rst_n = 0
+        run.advance(5)
+        run.core_rst_n = 1
+        run.advance(3)
+        run.write(REG_THRESHOLD, 5)
+        run.drain_ring()
+        inflate(run, partners, row, pool, 81)
+        run.drain_descriptors()
+        send_until_promoted(run, target, sources.slots[target], 81, (1,))
+        run.drain()
+        if check_row_minimum(run, target, row) != 5:
+            raise AssertionError('core_reset: row %d target promoted at %s after the reset'
+                                 % (row, run.model.promotions[-1][3]))
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+    # A reset whose first reset edge finds the last flit of a packet in the
+    # node's stage. That flit is not forwarded, and ring_out_last stays low
+    # with ring_out_valid.
+    ring_origin = run.now
+    for _ in range(12):
+        run.report_blank(hop=1)
+    reset_at = ring_origin + 22
+    release_at = reset_at + 5
+    while run.now < release_at + 30:
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        run.cycle()
+    run.drain()
+    if not run.stimuli[reset_at + 1].ring_last:
+        raise AssertionError('core_reset: no last flit in the stage at the reset edge')
 
 
 # ============================================================================
