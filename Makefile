@@ -227,7 +227,9 @@ $(STAMPS)/eco2_src.$(eco2_src_key):
 	@touch $@
 
 # The patched RTL is synthesized by the flow's own script on the updated
-# kit, in a flow variant of its own. The ECO then starts from a copy of the
+# kit, in a flow variant of its own. Its key holds the RTL and its patch
+# only, so a change of the model, bench or cases copies them again
+# (eco2-src, order-only here) without building ECO 2 again. The ECO then starts from a copy of the
 # kit-update ECO database (variant eco2_first): eco/eco2/eco2.tcl finds the
 # endpoints whose function changed (eco/eco2/cone.py), copies their new
 # cones in, removes the gates that die and repairs, and flow/route.tcl routes
@@ -240,7 +242,7 @@ ECO2_SYNTH   := $(WORK)/results/asap7/davos_ssd/eco2_synth
 ECO2_RTL     := $(addprefix $(CURDIR)/$(ECO2_SRC)/rtl/,$(notdir $(RTL_FILES)))
 ECO2_SCRIPTS := $(sort $(wildcard eco/eco2/*.tcl eco/eco2/*.py))
 
-eco2_synth_key := $(call digest,flow/synth.tcl eco/config.mk,$(eco2_src_key) $(kit_key) $(call section,Design) $(call section,Synthesis) $(DONT_USE))
+eco2_synth_key := $(call digest,flow/synth.tcl eco/config.mk $(RTL_FILES) eco/eco2/rtl.patch,$(kit_key) $(call section,Design) $(call section,Synthesis) $(DONT_USE))
 eco2_key       := $(call digest,$(ECO2_SCRIPTS),$(eco_key) $(eco2_synth_key))
 eco2_swap_key  := $(call digest,eco/eco2/final/swap.tcl,$(eco2_key))
 
@@ -248,7 +250,7 @@ eco2_swap_key  := $(call digest,eco/eco2/final/swap.tcl,$(eco2_key))
 eco2-synth: $(STAMPS)/eco2_synth.$(eco2_synth_key)
 eco2:       $(STAMPS)/eco2_swap.$(eco2_swap_key)
 
-$(STAMPS)/eco2_synth.$(eco2_synth_key): $(STAMPS)/eco2_src.$(eco2_src_key) $(STAMPS)/kit.$(kit_key)
+$(STAMPS)/eco2_synth.$(eco2_synth_key): $(STAMPS)/kit.$(kit_key) | $(STAMPS)/eco2_src.$(eco2_src_key)
 	$(call run_stage,eco2_synth,FLOW_VARIANT=eco2_synth VERILOG_FILES='$(ECO2_RTL)' do-yosys-canonicalize do-yosys,$(ORFS_ECO))
 	@cp $(ECO2_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_synth.v
 
