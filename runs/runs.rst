@@ -100,6 +100,7 @@ r16b is r16's frozen database timed on the updated kit by the commands of
 routing-rule count.
 r18 is the three databases of release 1.2 from one make signoff in an empty
 build folder (record r18), with sign-off's slack and routing-rule count and
-the final reports' areas; its databases and netlists are byte for byte r16's and r17's.
+the final reports' areas; its databases and netlists are byte for byte
+r16's and r17's.
 r19 is the sign-off command's mutant check at seeds 1 to 10 and the bench
 cases that it asked for (record r19).
