@@ -734,6 +734,16 @@ def write_seeds(run, pair_seeds, source_seeds):
         run.write(REG_SEED_SOURCE + unit, source_seeds[unit])
 
 
+def load_seeds(run, pool, pair_seeds, source_seeds, name):
+    write_seeds(run, pair_seeds, source_seeds)
+    run.new_epoch()
+    align_ring_and_descriptors(run)
+    run.send(pool.fresh(), pool.fresh(), 3389)
+    run.drain()
+    if run.model.seed_active != list(pair_seeds + source_seeds):
+        raise AssertionError('seeds: %s seeds not active' % name)
+
+
 def seeds(run):
     run.power_up()
     run.write(REG_THRESHOLD, 3)
@@ -849,13 +859,7 @@ def seeds(run):
     drain_reports(run)
 
     # collisions under loaded seeds, within an epoch and across a change
-    write_seeds(run, LOADED_PAIR_SEEDS, LOADED_SOURCE_SEEDS)
-    run.new_epoch()
-    align_ring_and_descriptors(run)
-    run.send(pool.fresh(), pool.fresh(), 3389)
-    run.drain()
-    if run.model.seed_active != list(LOADED_PAIR_SEEDS + LOADED_SOURCE_SEEDS):
-        raise AssertionError('seeds: loaded seeds not active')
+    load_seeds(run, pool, LOADED_PAIR_SEEDS, LOADED_SOURCE_SEEDS, 'loaded')
     pairs = PairIndex(1 << 40, 24576, seeds=LOADED_PAIR_SEEDS)
     sources = SourceIndex(1 << 41, 8192, seeds=LOADED_SOURCE_SEEDS)
     false_positives(run, pairs, range(DEPTH), (0, 2))
@@ -872,13 +876,7 @@ def seeds(run):
     # of every active seed has stood at 0 and at 1 under a collision in its
     # bank or row. The crossings, with the last old pair one edge ahead of
     # the mark, take the banks and rows that no other crossing takes there.
-    write_seeds(run, COMPLEMENT_PAIR_SEEDS, COMPLEMENT_SOURCE_SEEDS)
-    run.new_epoch()
-    align_ring_and_descriptors(run)
-    run.send(pool.fresh(), pool.fresh(), 3389)
-    run.drain()
-    if run.model.seed_active != list(COMPLEMENT_PAIR_SEEDS + COMPLEMENT_SOURCE_SEEDS):
-        raise AssertionError('seeds: complement seeds not active')
+    load_seeds(run, pool, COMPLEMENT_PAIR_SEEDS, COMPLEMENT_SOURCE_SEEDS, 'complement')
     pairs = PairIndex(1 << 43, 24576, seeds=COMPLEMENT_PAIR_SEEDS)
     sources = SourceIndex(1 << 44, 8192, seeds=COMPLEMENT_SOURCE_SEEDS)
     false_positives(run, pairs, range(DEPTH), (0,))
