@@ -146,8 +146,8 @@ if {[llength $core_scan_inputs]} {
 # Scan enable in the implementation flow
 # ----------------------------------------------------------------------------
 if {[info exists ::env(DAVOS_FLOW)]} {
-  # scan_en settles between shift cycles, and its setup is timed by the
-  # shift mode at 10 ns. The flow, which times this mode only, checks its
-  # hold alone.
+  # scan_en changes only between shift and capture, and sign-off's shift
+  # mode times its setup at 10 ns. The flow times this mode only, at the
+  # core period, so it checks the hold of scan_en alone.
   set_false_path -setup -from [get_ports scan_en]
 }

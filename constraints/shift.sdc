@@ -21,9 +21,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan enable selects the chains and opens every clock gate; scan mode hands
-# the resets to the pins.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode hands the resets to the pins. scan_en is left free, so that its
+# paths to the SE pin of every scan flop and the test enable of every clock
+# gate are timed against its input budget. The functional paths are then
+# timed too, at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------

@@ -253,6 +253,7 @@ class Block:
         self.watch_state = 0
         self.watch_busy = 0
         self.command = None
+        self.last_command = None
 
         self.staging = []
         self.staging_word = 0
@@ -348,11 +349,13 @@ class Block:
         elif address == REG_WATCH_CMD:
             if data == 1:
                 self.command = WatchCommand('read', edge, self.watch_addr)
+                self.last_command = self.command
                 self.watch_busy = 1
             elif data == 2:
                 self.command = WatchCommand('write', edge, self.watch_addr,
                                             (self.watch_tag_hi << 64) | self.watch_tag_lo,
                                             self.watch_state)
+                self.last_command = self.command
                 self.watch_busy = 1
         elif address == REG_WATCH_TAG_HI:
             self.watch_tag_hi = data
@@ -414,9 +417,16 @@ class Block:
         return self.reset_sync[1] == 0
 
     def update_outputs(self):
-        command = self.command
-        self.read_slot_taken = (command is not None and command.kind == 'read'
-                                and command.served is None and self.cycle == command.edge + 16)
+        # A table command still pending in cycle c+15 takes the descriptor
+        # slot of cycle c+16. The write's test is its pending flop alone, so
+        # a write that lands at edge c+16 takes the slot too.
+        command = self.last_command
+        self.slot_taken = False
+        if command is not None and self.cycle == command.edge + 16:
+            if command.kind == 'read':
+                self.slot_taken = command.served is None
+            else:
+                self.slot_taken = command.served is None or command.served == self.cycle
         self.observed = None
 
     # desc_ready is gated by the reset of the cycle, the synchronized one in
@@ -432,7 +442,7 @@ class Block:
         self.core_scan_mode = scan_mode
         self.observed = (scan_mode, core_rst_n)
         in_reset = self.core_in_reset(scan_mode, core_rst_n)
-        ready = 0 if (in_reset or self.read_slot_taken) else 1
+        ready = 0 if (in_reset or self.slot_taken) else 1
         verdict = self.verdict_register
         ring = self.node_out
         self.outputs = Outputs(ready,
@@ -559,7 +569,8 @@ class Block:
             if eligible and allowed:
                 promote = 1
                 state_word = d8.epoch | (d8.minimum << 32) | ((1 if entry_valid else 0) << 48)
-                watch_write = (d8.slot, (d8.src, state_word), True)
+                unreported = 1 if (not self.report_enable or self.record_blocked()) else 0
+                watch_write = (d8.slot, (d8.src, state_word | (unreported << 49)), True)
                 if self.report_enable:
                     record = ((d8.slot << 58) | state_word, d8.src >> 64, d8.src & MASK64)
                 self.promotions.append((edge, d8.slot, d8.src, tuple(d8.counters)))
@@ -650,9 +661,14 @@ class Block:
     # ------------------------------------------------------------------------
     # Report staging, FIFO and head
     # ------------------------------------------------------------------------
+    # Found from the counts of the cycle before the edge, so the promotion
+    # decision and the report admission of one edge must both call it before
+    # report_edge changes the counts.
+    def record_blocked(self):
+        return len(self.staging) >= STAGING_RECORDS or self.held >= HELD_RECORDS
+
     def report_edge(self, edge, head_leaves, offer):
-        staged_before = len(self.staging)
-        held_before = self.held
+        blocked = self.record_blocked()
         complete_before = self.fifo_complete
         head_before = self.head
 
@@ -690,7 +706,7 @@ class Block:
             self.note(edge, 'record leaves head')
 
         if offer is not None:
-            if staged_before < STAGING_RECORDS and held_before < HELD_RECORDS:
+            if not blocked:
                 self.staging.append(offer)
                 self.held += 1
                 return False

@@ -3,6 +3,7 @@
 # gen_cases.py  Stimulus and expected outputs of every bench run
 # ============================================================================
 
+import copy
 import os
 import sys
 import time
@@ -21,7 +22,7 @@ from davos_ssd_model import (
 
 ROOT       = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES      = os.path.join(ROOT, 'tests', 'cases')
-CYCLE_CAP  = 80000
+CYCLE_CAP  = 85000
 MASK128    = (1 << 128) - 1
 
 COUNTERS = (REG_DESC_COUNT, REG_NEW_PAIR_COUNT, REG_PROMOTE_COUNT, REG_REFUSED_COUNT,
@@ -1816,11 +1817,281 @@ def registers(run):
 
 
 # ============================================================================
+# unreported
+# ============================================================================
+UNREPORTED_BIT = 1 << 49
+WATCH_VALID    = 1 << 63
+
+
+def unreported_flags(run, sources):
+    flags = []
+    for src in sources:
+        slot = slot_of(src)
+        entry = run.model.watch.macro[slot]
+        if not run.model.watch.valid[slot] or entry is None or entry[0] != src:
+            raise AssertionError('%s: source not watched at slot %d' % (run.name, slot))
+        flags.append((entry[1] >> 49) & 1)
+    return flags
+
+
+def expect_flags(run, sources, flags, where):
+    seen = unreported_flags(run, sources)
+    if seen != list(flags):
+        raise AssertionError('%s: %s: unreported bits %s, planned %s'
+                             % (run.name, where, seen, list(flags)))
+
+
+def prime(run, sources, pool, dport, pairs):
+    for _ in range(pairs):
+        for src in sources:
+            run.send(src, pool.fresh(), dport)
+            run.gap(3)
+    run.drain()
+
+
+def promote_together(run, sources, pool, dport):
+    # Each source stands one new pair short of THRESHOLD, so that its next
+    # pairs, sent back to back, promote at consecutive edges.
+    before = len(run.model.promotions)
+    for src in sources:
+        run.send(src, pool.fresh(), dport)
+    run.drain()
+    edges = [entry[0] for entry in run.model.promotions[before:]]
+    if edges != list(range(edges[0], edges[0] + len(sources))):
+        raise AssertionError('%s: promotions at edges %s' % (run.name, edges))
+
+
+def read_slots(run, sources):
+    for src in sources:
+        table_read(run, slot_of(src))
+    run.drain()
+
+
+def slot_events(run, slot, since):
+    # Table events in one slot from edge since on, as (edges after the
+    # first of them, event)
+    events = [(edge, text.rsplit(' slot', 1)[0]) for edge, text in run.model.events
+              if edge >= since and text.endswith(' slot %d' % slot)]
+    first = events[0][0] if events else 0
+    return [(edge - first, text) for edge, text in events]
+
+
+def timed_table_write(run, slot, tag, state, plan, wanted):
+    # The data registers are loaded first. plan(run, idle) sends the
+    # descriptors and the WATCH_CMD write behind idle ring cycles. The idle
+    # count played is the first that gives the wanted events in the slot.
+    table_write(run, slot, tag, state, command=False)
+    align_ring_and_descriptors(run)
+    run.model.trace = True
+    for idle in range(24):
+        trial = copy.deepcopy(run)
+        start = trial.now
+        plan(trial, idle)
+        trial.drain()
+        if slot_events(trial, slot, start) == wanted:
+            plan(run, idle)
+            run.drain()
+            run.model.trace = False
+            return
+    raise AssertionError('%s: no timing of the table write in slot %d gives %s'
+                         % (run.name, slot, wanted))
+
+
+def unreported(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 3)
+    run.drain()
+    pool = HostPool(90000)
+    sources = pool.distinct_slots(11)
+
+    # Three promotions at consecutive edges with the reports drained. The
+    # first two fill the staging queue, and the third record is dropped.
+    trio = sources[0:3]
+    prime(run, trio, pool, 4001, 2)
+    drain_reports(run)
+    promote_together(run, trio, pool, 4001)
+    if run.model.drop_count != 1:
+        raise AssertionError('unreported: DROP_COUNT %d after the trio' % run.model.drop_count)
+    expect_flags(run, trio, (0, 0, 1), 'trio')
+    read_counters(run)
+    read_slots(run, trio)
+    drain_reports(run)
+    read_counters(run)
+
+    # the same with REPORT_EN clear: no record, no drop, every bit set
+    quiet = sources[3:6]
+    run.write(REG_CONTROL, 1)
+    prime(run, quiet, pool, 4002, 2)
+    promote_together(run, quiet, pool, 4002)
+    expect_flags(run, quiet, (1, 1, 1), 'REPORT_EN clear')
+    read_counters(run)
+    read_slots(run, quiet)
+
+    # REPORT_EN written between two promotions, set and then cleared
+    for control, flags, pair in ((3, (1, 0), sources[6:8]), (1, (0, 1), sources[8:10])):
+        prime(run, pair, pool, 4003, 2)
+        align_ring_and_descriptors(run)
+        for src in pair:
+            run.send(src, pool.fresh(), 4003)
+        # The pair promotes at edges t+9 and t+10. CONTROL loads at t+9, so
+        # only the second promotion sees the new value.
+        run.ring_idle(6)
+        run.write(REG_CONTROL, control)
+        run.drain()
+        expect_flags(run, pair, flags, 'REPORT_EN written to %d' % control)
+        read_slots(run, pair)
+    run.write(REG_CONTROL, 3)
+    drain_reports(run)
+    read_counters(run)
+
+    # Ring writes store bit 49 as written, and every other reserved bit the
+    # other way.
+    used = set(slot_of(src) for src in sources)
+    slot = min(set(range(64)) - used)
+    tag = pool.fresh()
+    reserved = ((1 << 63) - 1) ^ ((1 << 49) - 1)
+    for state in (UNREPORTED_BIT | (0x12 << 32) | 0x345678,
+                  (reserved ^ UNREPORTED_BIT) | (0x4321 << 32) | 0x9,
+                  UNREPORTED_BIT,
+                  0):
+        table_write(run, slot, tag, WATCH_VALID | state)
+        wait_for_table(run)
+        table_read(run, slot)
+    used.add(slot)
+
+    # A second source of a marked slot replaces its entry, and its
+    # promotion writes the bit anew, clear with the record staged.
+    for marked in (trio[2], quiet[0]):
+        rival = pool.with_slot(slot_of(marked))
+        prime(run, [rival], pool, 4004, 3)
+        expect_flags(run, [rival], (0,), 'rival')
+        table_read(run, slot_of(marked))
+
+    # An entry written from the ring, marked and replaced in this epoch,
+    # refuses a promotion. In the next epoch the promotion is allowed and
+    # clears the mark.
+    late = sources[10]
+    table_write(run, slot_of(late), pool.fresh(),
+                WATCH_VALID | UNREPORTED_BIT | (1 << 48) | (9 << 32) | run.model.epoch_count)
+    wait_for_table(run)
+    refused = run.model.refused_count
+    prime(run, [late], pool, 4005, 3)
+    if run.model.refused_count != refused + 1:
+        raise AssertionError('unreported: promotion into the written entry not refused')
+    table_read(run, slot_of(late))
+    run.new_epoch()
+    run.drain()
+    prime(run, [late], pool, 4005, 3)
+    expect_flags(run, [late], (0,), 'promotion in the next epoch')
+    table_read(run, slot_of(late))
+    drain_reports(run)
+    read_counters(run)
+
+    # Ring writes beside promotions into the same slot. A descriptor two
+    # edges behind a promotion and one behind a ring write, both into its
+    # slot, must take the ring write from forwarding: a valid entry never
+    # replaced, after a promotion that replaced, and an invalid entry after
+    # a promotion into an empty slot. Then a ring write that invalidates the
+    # entry of a source two edges ahead of its next pair, which must then
+    # miss and promote again.
+    def beside(first, second, dport):
+        def plan(trial, idle):
+            trial.send(first, pool.fresh(), dport)
+            trial.gap(1)
+            trial.send(second, pool.fresh(), dport)
+            trial.ring_idle(idle)
+            trial.write(REG_WATCH_CMD, 2)
+        return plan
+
+    epoch_now = run.model.epoch_count
+    for replaced in (True, False):
+        first, second, holder = pool.sharing_slot(3, avoid_slots=used)
+        slot = slot_of(first)
+        used.add(slot)
+        if replaced:
+            table_write(run, slot, holder, WATCH_VALID | (2 << 32) | epoch_now)
+            wait_for_table(run)
+            written = WATCH_VALID | UNREPORTED_BIT | (5 << 32) | epoch_now
+        else:
+            written = UNREPORTED_BIT | (5 << 32) | epoch_now
+        prime(run, [first, second], pool, 4007, 2)
+        timed_table_write(run, slot, pool.fresh(), written, beside(first, second, 4007),
+                          [(0, 'promote'), (1, 'ring table write'), (2, 'promote')])
+        expect_flags(run, [second], (0,), 'promotion beside a ring write')
+        table_read(run, slot)
+
+    def behind(source, dport):
+        def plan(trial, idle):
+            trial.ring_idle(idle)
+            trial.write(REG_WATCH_CMD, 2)
+            trial.send(source, pool.fresh(), dport)
+        return plan
+
+    source = pool.distinct_slots(1, avoid_slots=used)[0]
+    slot = slot_of(source)
+    used.add(slot)
+    prime(run, [source], pool, 4010, 3)
+    timed_table_write(run, slot, source, UNREPORTED_BIT | (7 << 32) | epoch_now,
+                      behind(source, 4010), [(0, 'ring table write'), (2, 'promote')])
+    expect_flags(run, [source], (0,), 'promotion behind an invalidating ring write')
+    table_read(run, slot)
+    drain_reports(run)
+    read_counters(run)
+
+    # Promotions four cycles apart with no blank report packets never fill
+    # the staging queue, so the later records are dropped for the 21 held.
+    run.write(REG_THRESHOLD, 1)
+    run.drain()
+    spaced = pool.distinct_slots(25, avoid_slots=used)
+    drops = run.model.drop_count
+    prime(run, spaced, pool, 4006, 1)
+    dropped = run.model.drop_count - drops
+    if run.model.held != 21 or dropped < 2:
+        raise AssertionError('unreported: %d records held, %d dropped' % (run.model.held, dropped))
+    expect_flags(run, spaced, [0] * (len(spaced) - dropped) + [1] * dropped, 'records held')
+    read_counters(run)
+    read_watch_table(run)
+
+    # Core reset in mid-traffic, with records held and REPORT_EN clear. The
+    # descriptor of the first cycle after it promotes and is reported, and
+    # the two behind it fill the staging queue again.
+    run.write(REG_CONTROL, 1)
+    run.drain()
+    after = pool.distinct_slots(3)
+    reset_at = run.now + 40
+    release_at = reset_at + 5
+    first = release_at + 2
+    while run.now < first + 3:
+        if run.now == reset_at:
+            run.core_rst_n = 0
+        if run.now == release_at:
+            run.core_rst_n = 1
+        if run.now == first:
+            run.descriptors.clear()
+            for src in after:
+                run.send(src, pool.fresh(), 4009)
+        elif run.now == first + 1:
+            run.write(REG_THRESHOLD, 1)
+            read_counters(run)
+        elif not run.descriptors and run.now < reset_at + 3:
+            run.send(pool.fresh(), pool.fresh(), 4008)
+        run.cycle()
+    run.drain()
+    expect_flags(run, after, (0, 0, 1), 'after the core reset')
+    read_counters(run)
+    read_watch_table(run)
+    drain_reports(run)
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
 # Main
 # ============================================================================
 SCENARIOS = (('workload', workload), ('hazards', hazards), ('epoch', epoch), ('seeds', seeds),
              ('ring', ring), ('core_reset', core_reset), ('ts_reset', ts_reset),
-             ('reports', reports), ('limits', limits), ('registers', registers))
+             ('reports', reports), ('limits', limits), ('registers', registers),
+             ('unreported', unreported))
 
 
 def main(selected):

@@ -6,8 +6,8 @@ import unittest
 
 from bench_run import Run
 from hash_unit import hash_literal, source_salt, source_seed_reset, SOURCE_KEY_BITS, SOURCE_HASH_BITS
-from davos_ssd_model import (REG_THRESHOLD, REG_STATUS, REG_WATCH_ADDR, REG_WATCH_CMD,
-                             REG_WATCH_STATE, REG_DESC_COUNT, DONE_BIT, RETRY_BIT)
+from davos_ssd_model import (REG_CONTROL, REG_THRESHOLD, REG_STATUS, REG_WATCH_ADDR,
+                             REG_WATCH_CMD, REG_WATCH_STATE, REG_DESC_COUNT, DONE_BIT, RETRY_BIT)
 
 SOURCE = (0x20010DB8 << 96) | 0x1234
 OTHER  = (0x20010DB8 << 96) | 0x5678
@@ -85,6 +85,39 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(word0, (slot_by_definition(SOURCE) << 58) | (1 << 32))
         self.assertEqual(outputs(run, promotion + 9 + 4).ring_data, SOURCE >> 64)
         self.assertEqual(outputs(run, promotion + 9 + 5).ring_data, SOURCE & ((1 << 64) - 1))
+
+    # ------------------------------------------------------------------------
+    # Unreported bit: third of three back-to-back promotions, REPORT_EN clear
+    # ------------------------------------------------------------------------
+    def test_unreported_bit(self):
+        slots = {}
+        for k in range(100):
+            slots.setdefault(slot_by_definition(OTHER + k), OTHER + k)
+            if len(slots) == 4:
+                break
+        sources = list(slots.values())
+        run = powered_run()
+        run.write(REG_THRESHOLD, 1)
+        run.drain()
+        for src in sources[:3]:
+            run.send(src, 9, 53)
+        run.drain()
+        run.write(REG_CONTROL, 1)
+        run.drain()
+        run.send(sources[3], 9, 53)
+        run.drain()
+        states = []
+        for slot in slots:
+            run.write(REG_WATCH_ADDR, slot)
+            run.write(REG_WATCH_CMD, 1)
+            run.ring_idle(8)
+            header = run.ring_start()
+            run.read(REG_WATCH_STATE)
+            run.drain()
+            states.append(outputs(run, header + 3).ring_data)
+        entry = (1 << 63) | (1 << 32)
+        self.assertEqual(states, [entry, entry, entry | (1 << 49), entry | (1 << 49)])
+        self.assertEqual(run.model.drop_count, 1)
 
     # ------------------------------------------------------------------------
     # Table read under full load

@@ -116,6 +116,7 @@ module davos_ssd #(
   logic                count_promote;
   logic                count_refused;
   logic                count_drop;
+  logic                report_blocked;
   logic                offer;
   logic [63:0]         offer_word0;
   logic                verdict_new;
@@ -280,6 +281,7 @@ module davos_ssd #(
     .over_threshold    (over_threshold),
     .promote_enable    (promote_enable),
     .report_enable     (report_enable),
+    .report_blocked    (report_blocked),
     .epoch_count       (epoch_count),
     .count_new_pair    (count_new_pair),
     .count_promote     (count_promote),
@@ -309,6 +311,7 @@ module davos_ssd #(
     .offer_word0  (offer_word0),
     .offer_source (update_source),
     .drop         (count_drop),
+    .blocked      (report_blocked),
     .head_valid   (head_valid),
     .head_word0   (head_word0),
     .head_word1   (head_word1),

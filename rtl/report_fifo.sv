@@ -11,6 +11,7 @@ module report_fifo (
   input  logic [63:0]  offer_word0,
   input  logic [127:0] offer_source,
   output logic         drop,
+  output logic         blocked,
 
   output logic         head_valid,
   output logic [63:0]  head_word0,
@@ -28,11 +29,11 @@ module report_fifo (
 
   // Records held count from staging until the loader reads their last word.
   // At most 63 of the 64 words are then in use, and a write never meets the
-  // read address.
+  // read address. Blocked is decoded from the count flops alone; the watch
+  // table stores it in a promotion's unreported bit.
   logic [1:0]  staged_count;
   logic [4:0]  held_count;
   logic [4:0]  complete_count;
-  logic        blocked;
   logic        accept;
 
   assign blocked = staged_count == STAGING_RECORDS || held_count == HELD_RECORDS;

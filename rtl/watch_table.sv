@@ -19,6 +19,7 @@ module watch_table #(
   input  logic         over_threshold,
   input  logic         promote_enable,
   input  logic         report_enable,
+  input  logic         report_blocked,
   input  logic [31:0]  epoch_count,
 
   output logic         count_new_pair,
@@ -185,17 +186,20 @@ module watch_table #(
     end
   end
 
-  // A read still waiting 16 cycles after its command lowers desc_ready once,
-  // which frees the read port 6 cycles later.
+  // A command still waiting 16 cycles after it started lowers desc_ready
+  // once. The gap frees the read port 6 cycles later and leaves a write an
+  // edge with no promotion 8 cycles later (9 at D = 5). The write term is
+  // the flop alone, which keeps promote off the ready path, so a write that
+  // lands in that same cycle still takes the slot.
   always_ff @(posedge clk) begin
-    if (watch_read_start) begin
+    if (watch_read_start || watch_write_start) begin
       wait_count <= '0;
-    end else if (read_pending) begin
+    end else if (read_pending || write_pending) begin
       wait_count <= wait_count + 5'd1;
     end
   end
 
-  assign stall_request = read_pending & ~read_go & (wait_count == 5'd15);
+  assign stall_request = ((read_pending & ~read_go) | write_pending) & (wait_count == 5'd15);
 
   // ==========================================================================
   // Macros
@@ -375,6 +379,7 @@ module watch_table #(
   logic allowed;
   logic eligible;
   logic write_drop;
+  logic unreported;
 
   assign stored_hit     = take_stored & (captured_tag == update_source);
   assign newer_blocked  = newer_valid & newer_state[48] & (newer_state[31:0] == epoch_count);
@@ -387,12 +392,17 @@ module watch_table #(
   assign promote    = eligible & allowed;
   assign ring_write = write_pending & ~promote;
 
+  // A promotion that stages no record writes the state's bit 49 set. The
+  // term comes from flops (REPORT_EN and the report queue's counts) into the
+  // data input of the state mux; the promote select gains no gate.
+  assign unreported = ~report_enable | report_blocked;
+
   // Flush drops the write
   assign write_drop   = flush_clear | read_clear;
   assign write_enable = (promote | ring_write) & ~write_drop;
   assign write_slot   = promote ? update_slot : command_slot;
   assign write_tag    = promote ? update_source : command_tag;
-  assign write_state  = promote ? {14'd0, entry_valid, minimum, epoch_count} : command_state[62:0];
+  assign write_state  = promote ? {13'd0, unreported, entry_valid, minimum, epoch_count} : command_state[62:0];
   assign write_valid  = promote | command_state[63];
 
   // ==========================================================================
