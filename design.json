@@ -61,7 +61,9 @@
       "+test=ts_reset",
       "+test=reports",
       "+test=limits",
-      "+test=registers"
+      "+test=registers",
+      "+test=unreported",
+      "+test=table_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2086,12 +2086,109 @@ def unreported(run):
 
 
 # ============================================================================
+# table_write
+# ============================================================================
+SWEEP_LENGTH = 640
+TARGET_SLOT  = 5
+
+
+def slot_sweep(pool, count):
+    # Fresh sources in slots 0, 1, 2 and on in turn, so that every pair is
+    # new, never hits its entry and promotes.
+    waiting = {}
+    sources = []
+    while len(sources) < count:
+        slot = len(sources) % 64
+        while not waiting.get(slot):
+            host = pool.fresh()
+            waiting.setdefault(slot_of(host), []).append(host)
+        sources.append(waiting[slot].pop(0))
+    return sources
+
+
+def commands_under_load(run, lead, tag):
+    run.ring_idle(lead)
+    table_write(run, TARGET_SLOT, tag, WATCH_VALID)
+    run.read(REG_STATUS)
+    run.read(REG_WATCH_CMD)
+    wait_for_table(run)
+    run.read(REG_STATUS)
+    table_read(run, TARGET_SLOT)
+    model = run.model
+    entry = ((model.watch_tag_hi << 64) | model.watch_tag_lo, model.watch_state)
+    run.read(REG_STATUS)
+    table_write(run, TARGET_SLOT, 0, 0)
+    run.read(REG_STATUS)
+    wait_for_table(run)
+    run.read(REG_STATUS)
+    run.drain_ring()
+    return entry
+
+
+def check_table_commands(run, since):
+    # Each command takes the slot of cycle c+16 and no other. The writes land
+    # at c+25, so every edge up to there decided a promotion, and the read is
+    # served at c+23.
+    gaps = [n for n in range(since, run.now) if not run.expected[n][1].desc_ready]
+    served = [(edge, text) for edge, text in run.model.events
+              if edge >= since and text.startswith('ring table')]
+    if len(gaps) != 3:
+        return False
+    wanted = [(gaps[0] + 9, 'ring table write slot %d' % TARGET_SLOT),
+              (gaps[1] + 7, 'ring table read slot %d' % TARGET_SLOT),
+              (gaps[2] + 9, 'ring table write slot %d' % TARGET_SLOT)]
+    return served == wanted
+
+
+def table_write_bound(run):
+    run.power_up()
+    run.write(REG_THRESHOLD, 1)
+    set_epoch_length(run, 1, control=1)
+    run.drain()
+    pool = HostPool(110000)
+    tag = pool.fresh()
+    base = pool.fresh() & ~0xFFFFFFFF
+
+    # A new pair in every cycle promotes at every edge. The epoch changes at
+    # every tick, so an entry replaced one sweep earlier never refuses.
+    start = run.now
+    for index, src in enumerate(slot_sweep(pool, SWEEP_LENGTH)):
+        run.send(src, base + index, 4200)
+    run.model.trace = True
+
+    # The lead is the first from 300 on at which the read comes back before
+    # the sweep promotes into the slot again.
+    for lead in range(300, 364):
+        trial = copy.deepcopy(run)
+        entry = commands_under_load(trial, lead, tag)
+        if entry == (tag, WATCH_VALID) and check_table_commands(trial, start):
+            break
+    else:
+        raise AssertionError('%s: no lead gives the read-back of the written entry' % run.name)
+    commands_under_load(run, lead, tag)
+    if not check_table_commands(run, start):
+        raise AssertionError('%s: table commands off their edges' % run.name)
+    promoted = set(edge for edge, _, _, _ in run.model.promotions)
+    missed = [edge for edge in range(start + 9, run.model.cycle + 1) if edge not in promoted]
+    if len(missed) != 3:
+        raise AssertionError('%s: no promotion at edges %s' % (run.name, missed))
+    if not run.descriptors:
+        raise AssertionError('%s: the sweep ends before the commands' % run.name)
+    run.model.trace = False
+
+    run.descriptors.clear()
+    run.drain()
+    read_counters(run)
+    run.drain()
+
+
+# ============================================================================
 # Main
 # ============================================================================
 SCENARIOS = (('workload', workload), ('hazards', hazards), ('epoch', epoch), ('seeds', seeds),
              ('ring', ring), ('core_reset', core_reset), ('ts_reset', ts_reset),
              ('reports', reports), ('limits', limits), ('registers', registers),
-             ('unreported', unreported))
+             ('unreported', unreported), ('table_write', table_write_bound))
 
 
 def main(selected):

@@ -10,7 +10,7 @@ from davos_ssd_model import Block, Stimulus
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
 RUNS  = ('workload', 'hazards', 'epoch', 'seeds', 'ring', 'core_reset', 'ts_reset', 'reports',
-         'limits', 'registers', 'unreported')
+         'limits', 'registers', 'unreported', 'table_write')
 
 MASK128 = (1 << 128) - 1
 
