@@ -181,17 +181,18 @@ same register returns the written value. No figure yet shows whether the
 insertion delay window and the SLVT share can be met, and both are left to
 the first clock tree and the first placement.
 
-3 ECO 2
+3 Unreported bit
 ==============================================================================
 
 3.1 Findings
 ------------------------------------------------------------------------------
 
-ECO 2 changes the function after release 1.1, so it was worked through in
-the same way, against the requirements and the architecture only. Its first
-form deferred a promotion whose record could not be staged. The findings
-below led to the change as it now stands, the unreported bit of the
-specification, section 15, with promotions decided as before.
+The unreported bit changed the function after the first two releases, so it
+was worked through in the same way, against the requirements and the
+architecture only. Its first form deferred a promotion whose record could
+not be staged. The findings below led to the change as it now stands, the
+unreported bit of the specification, section 4.7, with promotions decided as
+before.
 
 .. list-table::
    :header-rows: 1
@@ -214,22 +215,17 @@ specification, section 15, with promotions decided as before.
        promotion that stages no record writes bit 49 of its state word
        (unreported) set, so a read-back finds every entry whose record was
        never staged (specification, section 4.7).
-     - Bench run unreported of the ECO 2 bench
-       (``tests/cases/eco2/unreported.*``). Three sources of distinct
-       slots promote at consecutive edges with reports drained, and the
-       read-back expects all three watched, the third with unreported set
-       and ``DROP_COUNT`` at 1. The run repeats this with ``REPORT_EN``
+     - Bench run unreported (``tests/cases/unreported.*``). Three
+       sources of distinct slots promote at consecutive edges with reports
+       drained, and the read-back expects all three watched, the third
+       with unreported set and ``DROP_COUNT`` at 1. The run repeats this with ``REPORT_EN``
        clear, writes ``REPORT_EN`` between two promotions, writes bit 49
        from the ring set and clear, promotes a second source into a marked
        slot, and resets the core in mid-traffic with a descriptor in the
-       first cycle after. ``tests/eco2_bench.sh`` (a step of ``make ci``)
-       plays every run of the patched bench on the patched RTL, then the
-       run unreported on the release 1.1 RTL, and fails unless that run
-       ends in a mismatch there. ``tests/eco2_mutants.sh`` plays sixteen
-       mutants of the changed lines against the bench and fails if one
-       survives. In r17 sign-off ran the patched bench on the ECO 2
-       netlist (11 of 11 runs pass) and caught the four [[fault]] cases
-       of ECO 2 with the run unreported.
+       first cycle after. The bench runs in CI and in every sign-off, on
+       the RTL and the netlists, and the four [[fault]] cases of the
+       state word in the block's sign-off configuration must each fail
+       the run unreported.
    * - U2
      - A seed write is pending. The 64th new pair of source S, accepted in
        the cycle before the marked descriptor, promotes into slot X at edge
@@ -237,27 +233,25 @@ specification, section 15, with promotions decided as before.
        still staged, so the copy that software keeps shows S in slot X while
        the table is empty.
      - minor
-     - Not changed by ECO 2 (release 1.1 behaviour, specification, section
-       4.6). Software discards the records of the epoch in which the seeds
-       load and reads the table back after the load (specification, section
-       15.3).
-     - Bench run seeds, played on the patched RTL by
-       ``tests/eco2_bench.sh``. Its promotions at the two edges that a
-       flush drops still count and report, and the read-back finds their
-       slots empty. The rule for software is stated in the specification,
-       section 15.3, the interface specification, section 6.4, and the
-       integration notes, section 9.
+     - Not changed (specification, section 4.6). Software discards the
+       records of the epoch in which the seeds load and reads the table
+       back after the load (interface specification, section 6.4).
+     - Bench run seeds. Its promotions at the two edges that a flush drops
+       still count and report, and the read-back finds their slots empty.
+       The rule for software is stated in the specification, section 4.7,
+       the interface specification, section 6.4, and the integration
+       notes, section 9.
    * - U3
      - A block fills a report packet, and a core reset of the next block
        downstream cuts it on the ring. The promotion stands in the table, no
        record arrives, and no counter of the block moves.
      - minor
-     - Not changed by ECO 2. Software reads every watch table on the ring
-       back after a core reset of any block on the ring (specification,
-       section 15.3).
+     - Not changed. Software reads every watch table on the ring back
+       after a core reset of any block on the ring (interface
+       specification, section 6.4).
      - No bench run, because the packet is lost on the ring beyond this
        block. The rule for software is stated in the specification,
-       section 15.3, the interface specification, section 6.4, and the
+       section 4.7, the interface specification, section 6.4, and the
        integration notes, section 9.
    * - U4
      - In the first form, a gate after promote
@@ -267,15 +261,12 @@ specification, section 15, with promotions decided as before.
        SS.
      - minor
      - The new term enters the data input of the state mux from flops only,
-       and the promote select gains no gate (specification, section 15.1).
-     - Run r17, ECO 2's record. ``make eco2`` counts the logic depth
-       through promote on the kit-update ECO netlist and on the ECO 2
-       netlist (``6_eco2_depth_before.rpt`` and
-       ``6_eco2_depth_after.rpt``), and the record compares the two with
-       the setup of the changed paths at SS from sign-off. In r17 the
-       depth is 21 cells through promote to bit 49 of the state write
-       data and 23 to any endpoint, before and after, and the changed
-       paths keep +91.0 ps of setup at SS or more.
+       and the promote select gains no gate (specification, section 4.7).
+     - Run r17, whose ECO script counted the logic depth through promote
+       on the netlists before and after the change: 21 cells through
+       promote to bit 49 of the state write data and 23 to any endpoint,
+       before and after, and the changed paths kept +91.0 ps of setup at
+       SS or more. Sign-off times every path of each database.
 
 3.2 Checked and found to hold
 ------------------------------------------------------------------------------
@@ -286,6 +277,6 @@ with no promotion, writes of ``REPORT_EN``, ``PROMOTE_EN`` and ``THRESHOLD``
 in mid-traffic, and a core reset in mid-traffic with the first decision after
 it all give the outcome that the specification states. The run unreported
 covers the writes of ``REPORT_EN`` and the core reset, and the runs hazards
-and ring cover the back-to-back and ring-write cases on the patched RTL. No
+and ring cover the back-to-back and ring-write cases. No
 flop is added or removed, because the state macro and the forwarding
 registers already carry bits 62:49.

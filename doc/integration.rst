@@ -104,26 +104,21 @@ rail is the block's own share, measured with the M9 straps as the sources,
 and the chip grid above them must stay within its own share, because the
 drops add. The measured drop of each database is in the README.
 
-The block draws 120.2 mW in the frozen database and 120.4 mW in the
-kit-update ECO database under the workload run (run r15, release 1.1). Of the
-frozen database's 120.2 mW, the twelve register files draw 91.6 mW
-(sign-off's macro power figure of run r15). That figure rests on the
-typical-only Liberty of the register files and on the specification's
-1.8 mW for each, so it is an estimate, and so are both totals. The power
-of the release 1.2 databases is listed in the README with its run.
+The power of each database under the workload run is listed in the README
+with its run. The twelve register files draw about three quarters of it.
+That share rests on the typical-only Liberty of the register files and on
+the specification's 1.8 mW for each, so it is an estimate, and so is each
+total.
 
 7 Views
 ==============================================================================
 
-``make views`` builds the hand-off views of three databases. The frozen
+``make views`` builds the hand-off views of two databases. The frozen
 database is the one that signs off on the installed kit. The kit-update ECO
 database is the same block after the kit-update ECO, and it signs off on the
-updated kit. The ECO 2 database is the kit-update ECO database after the
-functional change of release 1.2 (the specification, section 15), and it
-signs off on the updated kit as well. The views are written to
-``build/views/frozen``, ``build/views/eco`` and ``build/views/eco2``, and
-``make views-frozen``, ``make views-eco`` and ``make views-eco2`` build one
-database's views alone. They are built from the databases and are not kept
+updated kit. The views are written to ``build/views/frozen`` and
+``build/views/eco``, and ``make views-frozen`` and ``make views-eco`` build
+one database's views alone. They are built from the databases and are not kept
 in the repository. ``views.txt`` in each folder lists the files and their
 sizes, the database, the kit, and the Liberty and parasitics read at each
 corner.
@@ -233,109 +228,51 @@ x on the north and south edges and at its lower y on the west and east
 edges. West and east pins are on M4, 0.192 um deep and 0.024 um wide. North
 and south pins are on M5, 0.024 um wide and 0.192 um deep. The floorplan
 places every pin from the file, and stops when the order that it derives
-from the plan differs from it. The sign-off checks of the three databases and
+from the plan differs from it. The sign-off checks of both databases and
 the view build hold each database to the file: every pin is present, on the
 named edge and layer, within 1 nm of its place, and no pin is extra.
-
-7.7 ECO 2 views
-------------------------------------------------------------------------------
-
-The ECO 2 database keeps the ports, pins, pin order, outline and clock tree
-of the kit-update ECO database, and the frozen check of its sign-off holds
-it to them. Its views are written on the updated kit like those of the
-kit-update ECO database, and they compare with them as listed below.
-
-====================  ==============================================================
-View                  ECO 2 against the kit-update ECO database
-====================  ==============================================================
-Abstract              same pins, layers and places, same outline and obstructions
-Pin order             the same committed file
-Constraints           the same committed files of both modes
-Timing models         same pins, with values written from the ECO 2 database
-Netlist               the changed cones beside the watch table are copied in and
-                      the dead gates removed; repair adds, resizes and moves cells
-                      on their paths
-Parasitics            the nets that ECO 2 routed again and their neighbours' change
-Layout                the outline, pins and clock tree stay; cells and wires change
-                      inside, where the netlist and parasitics change
-====================  ==============================================================
-
-Functionally the ECO 2 views differ from the kit-update ECO views only in bit
-49 of the watch state word, which is the unreported bit there (section 9).
-The cells added, removed, resized and moved and the nets routed again are
-counted by the frozen check, and the README lists them with their run.
 
 8 Frozen and kit-update ECO databases
 ==============================================================================
 
-Release 1.1 hands over two signed-off databases of the same block, both
-from run r15. The frozen database signs off on the installed kit, and its
-views are the ones to integrate while the chip uses that kit. The
-kit-update ECO database absorbs the late kit update (the specification,
-section 14) and signs off on the updated kit. Its views replace the frozen
-ones when the chip moves to the update. Release 1.0 was made from run r13 at
-an earlier commit (496b525), and none of its figures is given here. Every
-figure in this section is from run r15, release 1.1.
-
-Release 1.2 builds both databases again from the same RTL, after the change
-to their routes (the specification, section 15.2), and adds the ECO 2
-database (section 9). The figures of the release 1.2 databases are listed
-in the README with their run, not here.
+The block is handed over as two signed-off databases. The frozen database
+signs off on the installed kit, and its views are the ones to integrate while
+the chip uses that kit. The kit-update ECO database absorbs the late kit
+update (the specification, section 14) and signs off on the updated kit. Its
+views replace the frozen ones when the chip moves to the update.
 
 The kit-update ECO keeps the logic, ports, pins, pin order and outline of
 the frozen database, and sign-off's frozen check holds it to that, so the
-abstract, the port list and the pin order file are the same for both. What
-differs in release 1.1 (run r15):
+abstract, the port list and the pin order file are the same for both. The
+following differ:
 
-- Netlist. The ECO adds 81 hold buffers and two slew buffers, sizes up
-  three cells on setup paths and swaps 22 clock-tree cells to a faster
-  flavour (sign-off's frozen check: 83 cells added, 0 removed, 25 resized,
-  2 moved). The frozen database holds none of the banned cells, so none was
-  replaced.
-- Wires. The ECO routed only the nets on the cells that it changed and
-  their neighbours' (sign-off's frozen check counts 1,789 nets rerouted
-  against the frozen database); every other wire is the frozen database's.
-  The extraction carries the raised capacitance of M1 to M7.
-- Clock. ``core_clk`` at SS, as the own check measures it at the
-  registers, moves from 317.5 to 346.3 ps (mean 334.2 ps) in the frozen
-  database to 320.9 to 346.1 ps (mean 335.7 ps) in the kit-update ECO
-  database. The top balances to the timing models of the database that it integrates.
-- Timing, power and drop: setup at SS +11.7 ps (frozen) and +8.6 ps
-  (kit-update ECO), hold at FF +7.2 ps and +9.6 ps, power 120.2 mW and 120.4 mW
-  (estimates, section 6), static drop 1.37% and 1.53% against 1.36% and
-  1.47%. The kit-update ECO database's worst signal slew at SS is
-  312.3 ps, against the 320 ps limit.
+- Netlist. The ECO replaces any banned cell, adds hold and slew buffers,
+  sizes cells on setup paths and swaps clock-tree cells to a faster flavour.
+  Sign-off's frozen check counts the cells added, removed, resized and
+  moved.
+- Wires. The ECO routes only the nets on the cells that it changed and
+  their neighbours'. Every other wire is the frozen database's. The
+  extraction carries the raised capacitance of M1 to M7.
+- Clock. ``core_clk`` insertion moves by a few picoseconds on the updated
+  extraction, within the cap. The top balances to the timing models of the
+  database that it integrates.
 
-On the updated kit the frozen database of release 1.1 itself would miss
-setup and the insertion cap: 23 endpoints fail at SS (down to -6.4 ps) and 9 registers
-are clocked later than 350 ps (up to 350.4 ps), which the ECO's repair and
-clock trim bring back.
+The README lists the figures of both databases with their run, and those of
+the frozen database on the updated kit before the ECO.
 
-9 ECO 2 for chip software
+9 Watch table for chip software
 ==============================================================================
 
-Release 1.2 adds a third database, ECO 2, made by a functional ECO on the
-kit-update ECO database (the specification, section 15). It implements the
-RTL of release 1.1 with the patches of ``eco/eco2`` applied by
-``make eco2-src``, while the frozen and kit-update ECO databases keep
-implementing the release 1.1 RTL in ``rtl/``. Ports, verdict, latency,
-throughput, promotion decisions, records and counters are the same in all
-three, so the change is seen only by the software that reads the watch
-table.
+Bit 49 of the watch state word (``WATCH_STATE``) is the unreported bit. A
+promotion sets it when it stages no record, because ``CONTROL.REPORT_EN`` was
+clear or because the report queue was full and the record was dropped and
+counted in ``DROP_COUNT``. It clears it when a record is staged. Software
+that keeps a copy of the watch table from the reports reads the table back
+when ``DROP_COUNT`` advances, and when it sets ``REPORT_EN`` again after a
+period with it clear. It takes the valid entries whose unreported bit is set
+from the read-back.
 
-In the ECO 2 database bit 49 of the watch state word (``WATCH_STATE``) is the
-unreported bit. A promotion sets it when it stages no record, because
-``CONTROL.REPORT_EN`` was clear or because the report queue was full and the
-record was dropped and counted in ``DROP_COUNT``. It clears it when a record
-is staged. Software that keeps a copy of the watch table from the reports
-reads the table back when ``DROP_COUNT`` advances, and when it sets
-``REPORT_EN`` again after a period with it clear. It takes the valid entries
-whose unreported bit is set from the read-back. On the frozen and
-kit-update ECO databases promotions write the bit zero, so a read-back there
-finds a missing entry only by comparison with the copy.
-
-Two losses are not marked by the bit, in any of the three databases, and
-software covers them as follows:
+Two losses are not marked by the bit, and software covers them as follows:
 
 - Seed load. A promotion whose table write the seed-load flush drops still
   sends its record, for a slot that the flush has emptied. Software discards

@@ -76,7 +76,7 @@ A descriptor is accepted at a core clock edge at which ``desc_valid`` and
 ``desc_ready`` are both high. The parser holds the descriptor while
 ``desc_ready`` is low. ``desc_ready`` is low in every cycle in which the core
 domain is in reset (section 7.1), and in the single cycle that a pending
-watch-table read takes (section 8.6). It is high in every other cycle. The
+watch-table command takes (section 8.6). It is high in every other cycle. The
 source and destination are IPv6 addresses, with IPv4 addresses in their mapped
 form.
 
@@ -249,18 +249,10 @@ outcome of a command, or of a read of the data registers, while
 6.4 Unreported entries
 ------------------------------------------------------------------------------
 
-Release 1.2 holds three databases of the block. The frozen and kit-update
-ECO databases implement the RTL of release 1.1, and the ECO 2 database
-implements the patched RTL of release 1.2 (the specification, section
-15.2). At the ports and registers they differ only in bit 49 of the state
-word, as given here and in section 8.3.
-
-In the ECO 2 database bit 49 of ``WATCH_STATE`` is the unreported bit of the
-entry. A promotion writes it set when it stages no record, and clear when it
-does (the specification, sections 4.7 and 15). A table read returns the bit
-with the rest of the state word, and a table write stores it as written. In
-the frozen and kit-update ECO databases bit 49 is reserved and promotions
-write it zero. A table write stores it as written there too.
+Bit 49 of ``WATCH_STATE`` is the unreported bit of the entry. A promotion
+writes it set when it stages no record, and clear when it does (the
+specification, section 4.7). A table read returns the bit with the rest of
+the state word, and a table write stores it as written.
 
 Software that keeps a copy of the table from the records reads the table back
 when either of the following is seen:
@@ -272,9 +264,9 @@ The valid entries of the read-back with bit 49 set are promotions that sent
 no record, and software takes them from the read-back. The bit stays set
 until the slot is written again, so an entry already taken shows it again at
 the next read-back. A read-back of the table is 64 read commands, and under
-full load each costs one descriptor slot (section 8.6).
+full load each costs at most one descriptor slot (section 8.6).
 
-Two losses are not marked by the bit, in any database:
+Two losses are not marked by the bit:
 
 - A seed load flushes the table, but a promotion whose write the flush drops
   still sends its record (the specification, section 4.6). Software discards
@@ -357,8 +349,8 @@ comes at or before that edge do not see it. Later ones do.
 A record that finds the staging queue or the FIFO full is dropped whole and
 counted. Records already held are kept in order. The specification, section
 6.2, gives the sizes and the cycle at which the test is made.
-In the ECO 2 database the promotion whose record is dropped writes its
-unreported bit set (section 6.4).
+The promotion whose record is dropped writes its unreported bit set (section
+6.4).
 
 8.4 Epoch change and seed load in mid-stream
 ------------------------------------------------------------------------------
@@ -382,15 +374,20 @@ A table read command takes effect at edge c. It is served at the first edge
 e > c at which no descriptor samples the watch read address, that is, at which
 no descriptor was accepted at edge e-6. The entry, after forwarding from the
 writes at edges e and e+1, loads the data registers at edge e+2, and
-``STATUS.WATCH_BUSY`` clears there. If the read has not been served by edge
-c+16, ``desc_ready`` is low in cycle c+16 only, so that no descriptor is
-accepted at edge c+17, and the read is served at edge c+23 at the latest.
-Each read under full load therefore costs one descriptor slot. The sustained
-rate of one descriptor per cycle holds while no read is pending.
+``STATUS.WATCH_BUSY`` clears there.
 
 A table write command takes effect at edge c and writes the entry at the first
 edge e > c at which no promotion is decided. ``WATCH_BUSY`` clears at e, also
 when a seed-load flush drops the write (the specification, section 4.6).
+
+If a read has not been served by edge c+16, or a write has not landed by edge
+c+15, ``desc_ready`` is low in cycle c+16 only, so that no descriptor is
+accepted at edge c+17. A read is then served at edge c+23 at the latest, and
+a write lands at edge c+25 at the latest, at which no promotion can be
+decided. A write that lands at edge c+16 still takes the slot. Each table
+command under full load therefore costs at most one descriptor slot, and the
+sustained rate of one descriptor per cycle holds while no table command is
+pending.
 
 8.7 Command while busy
 ------------------------------------------------------------------------------

@@ -37,11 +37,9 @@ SRAM macros             2D + 4, twelve at D = 4
 Standard cells          about 48,000 planned
 ======================  ==========================================================
 
-The RTL is frozen at commit 39eeaae, its files unchanged since commit
-9300c0c. A change to it after the freeze needs a reason from a report, a
-review or a failing test, and the commit message names that reason.
-ECO 2 (section 15) changes the function only through a patch that make
-applies to a copy, and the files of the RTL stay as frozen.
+The RTL was frozen at commit 39eeaae. A change to it after the freeze needs
+a reason from a report, a review or a failing test, and the commit message
+names that reason.
 
 The interface specification, section 2, defines cycle numbering, and every
 timing rule below uses it.
@@ -270,7 +268,7 @@ Bits       Field        Meaning
 31:0       epoch        epoch in which the entry was last written by a promotion
 47:32      count        minimum counter value at that promotion
 48         replaced     the promotion replaced another valid source
-49         unreported   the promotion staged no record (ECO 2 database)
+49         unreported   the promotion staged no record                    
 62:50      reserved     stored as written, zero from promotions
 =========  ===========  =======================================================
 
@@ -291,20 +289,31 @@ stages no record and counts in ``REFUSED_COUNT``. The watched flag of the
 verdict is hit or promoted. ``THRESHOLD`` and ``CONTROL`` are used as they
 stand in the cycle after edge a+7.
 
-In the ECO 2 database (section 15) a promotion writes the unreported bit set
-when it stages no record, and clear otherwise. It stages no record when
-``CONTROL.REPORT_EN`` is clear, or when the staging queue holds two records or
-21 records are held in the cycle after edge a+7. That second case is the test
-of section 6.2, which drops the record and counts it in ``DROP_COUNT``. A
-later promotion into the slot writes the bit anew. In the frozen and
-kit-update ECO databases bit 49 is reserved like bits 62:50, and promotions
-write it zero. In every database a ring write stores bits 62:49 as written
-and a ring read returns them.
+A promotion writes the unreported bit set when it stages no record, and
+clear otherwise. It stages no record when ``CONTROL.REPORT_EN`` is clear, or
+when the staging queue holds two records or 21 records are held in the cycle
+after edge a+7. That second case is the test of section 6.2, which drops the
+record and counts it in ``DROP_COUNT``. A later promotion into the slot writes
+the bit anew. A ring write stores bits 62:49 as written and a ring read
+returns them. The term is decoded from flops (``REPORT_EN`` and the staged and
+held record counts) into the data input of the state-word mux, so the late
+path through hit, allowed and promote gains no gate.
 
 A ring write to the table (the interface specification, section 6.3) uses the
 write port at the first edge after its command at which no promotion is
 decided, and enters the forwarding like a promotion. A promotion that a flush
-drops still takes the port.
+drops still takes the port. The ready gap of the interface specification,
+section 8.6, bounds the wait.
+
+Two ways of losing a record are not marked by the unreported bit. A seed load
+drops the promotion writes at a_m+6 and a_m+7, but those promotions still
+stage their records (section 4.6). Such a record names a slot that the flush
+has emptied. A record leaves the head when this block forwards the fourth
+flit of the report packet that it filled, and a core reset of a block
+downstream on the ring can cut that packet (the interface specification,
+section 5.4). The record is then lost, no counter of this block moves, and
+the unreported bit of the entry stays clear. The interface specification,
+section 6.4, gives what software does in both cases.
 
 5 Hash units
 ==============================================================================
@@ -592,82 +601,3 @@ then times the routed result on its own extraction, repairs slew, setup
 (by flavour swaps, sizing and pin swaps) and hold on the new wires, and
 routes in the same way what it touched. The ECO keeps the logic, ports,
 pins, pin order and outline of the frozen database.
-
-15 ECO 2
-==============================================================================
-
-15.1 Change
-------------------------------------------------------------------------------
-
-Chip software keeps a copy of each watch table, built from the promotion
-records. A promotion made while ``CONTROL.REPORT_EN`` is clear, or whose
-record the staging test of section 6.2 drops, is missing from that copy.
-``DROP_COUNT`` shows that a record was lost but not which slot it was for.
-ECO 2, the functional change of release 1.2, marks each such entry with the
-unreported bit of its state word (section 4.7), so that a read-back of the
-table finds it. What software does with the bit is given in the interface
-specification, section 6.4.
-
-The bit is the only change. The following stay as in release 1.1:
-
-- the ports, the verdict format and the verdict latency,
-- the throughput and the promotion decisions,
-- the record format, ``DROP_COUNT``, ``REFUSED_COUNT`` and
-  ``PROMOTE_COUNT``,
-- ring writes and reads of the table, flushes and epochs.
-
-No flop is added or removed. The state macro and the forwarding registers of
-the state word already carry bits 62:49, because ring writes store them. The
-new term is decoded from flops (``REPORT_EN`` and the staged and held record
-counts of the report queue) and enters the data input of the state-word mux.
-The promote select of that mux gains no gate, so the late path through hit,
-allowed and promote keeps its logic depth.
-
-15.2 Databases and RTL
-------------------------------------------------------------------------------
-
-The databases and the RTL that each implements are listed below.
-
-================  ===========  ==================================================
-Database          Kit          RTL
-================  ===========  ==================================================
-Frozen            installed    release 1.1, the files in ``rtl/``
-Kit-update ECO    updated      release 1.1, the files in ``rtl/``
-ECO 2             updated      the patched copy in ``build/eco2/src``
-================  ===========  ==================================================
-
-The files in ``rtl/``, ``model/`` and ``tb/`` keep the content of release
-1.1, and the patch by itself rebuilds no stage of the frozen or kit-update
-ECO database. ``make eco2-src`` copies them to ``build/eco2/src`` and
-applies the patches ``eco/eco2/*.patch`` in name order. Release 1.2 changes
-the flow of the frozen and kit-update ECO databases but not their RTL: every
-route of the closure and of the ECO runs in a session of its own and must
-end with no router violation, and the kit-update ECO repairs a second time
-on its own extracted wires (section 14). Both databases are therefore built
-again from the RTL of release 1.1 and signed off again. The ECO 2 database
-starts from a copy of the kit-update ECO database. The patched RTL is
-synthesized, the cones that changed replace their old logic, the dead cells
-are removed, and what was touched is repaired and routed on the updated kit.
-The database must sign off under a configuration of its own with the locked
-limits unchanged, be equivalent to the patched RTL, and keep the ports, pins,
-pin order, outline and clock tree of the kit-update ECO database.
-
-15.3 Known limits
-------------------------------------------------------------------------------
-
-Two ways of losing a record are not marked by the unreported bit. ECO 2 does
-not change them, and they hold for every database.
-
-A seed load flushes the watch table at edge a_m+6 and drops the promotion
-writes at a_m+6 and a_m+7, but those promotions still stage their records
-(section 4.6). Such a record names a slot that the flush has emptied, and no
-state word was written for it. Software therefore discards the records of the
-epoch in which the seeds load, and of earlier epochs, that arrive after the
-load, and reads the table back after the load.
-
-A record leaves the head when this block forwards the fourth flit of the
-report packet that it filled. A core reset of a block downstream on the ring
-can cut that packet (the interface specification, section 5.4). The record
-is then lost, no counter of this block moves, and the unreported bit of the
-entry stays clear. Software therefore reads every watch table on the ring
-back after any core reset on the ring and compares it with its copy.
