@@ -193,97 +193,10 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/closure.$(closure_key) $(STAMPS)/kit.$(kit_k
 	$(call run_stage,eco,FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
 
 # ----------------------------------------------------------------------------
-# ECO 2: unreported flag in the watch state
-# ----------------------------------------------------------------------------
-# The change is a patch to the RTL, model and bench (eco/eco2/*.patch, in
-# name order), applied to a copy under build/eco2/src, so that rtl/, model/
-# and tb/ keep release 1.1's content and no stage of the frozen or
-# kit-update ECO database depends on it. build/eco2/design.json points the
-# design, bench and model at the copy and adds the bench runs of ECO2_RUNS.
-ECO2_SRC     := build/eco2/src
-ECO2_DESIGN  := build/eco2/design.json
-ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
-ECO2_RUNS    := +test=unreported
-ECO2_COPY    := $(RTL_FILES) $(sort $(wildcard model/*.py tb/*.sv))
-
-eco2_src_key := $(call digest,$(ECO2_COPY) $(ECO2_PATCHES) eco/eco2/design.py design.json,$(ECO2_RUNS))
-
-.PHONY: eco2-src
-eco2-src: $(STAMPS)/eco2_src.$(eco2_src_key)
-
-$(STAMPS)/eco2_src.$(eco2_src_key):
-	@mkdir -p $(STAMPS)
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb
-	cp $(RTL_FILES) $(ECO2_SRC)/rtl/
-	cp $(sort $(wildcard model/*.py)) $(ECO2_SRC)/model/
-	cp $(sort $(wildcard tb/*.sv)) $(ECO2_SRC)/tb/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -p1 --forward --no-backup-if-mismatch -r - -s -d $(ECO2_SRC) < $$patch; \
-	done
-	python3 eco/eco2/design.py design.json $(ECO2_SRC) $(ECO2_RUNS) > $(ECO2_DESIGN).new
-	mv $(ECO2_DESIGN).new $(ECO2_DESIGN)
-	@rm -f $(STAMPS)/eco2_src.*
-	@touch $@
-
-# The patched RTL is synthesized by the flow's own script on the updated
-# kit, in a flow variant of its own. Its key holds the RTL and its patch
-# only, so a change of the model, bench or cases copies them again
-# (eco2-src, order-only here) without building ECO 2 again. The ECO then starts from a copy of the
-# kit-update ECO database (variant eco2_first): eco/eco2/eco2.tcl finds the
-# endpoints whose function changed (eco/eco2/cone.py), copies their new
-# cones in, removes the gates that die and repairs, and flow/route.tcl routes
-# what it touched. eco/eco2/repair.tcl then repairs on those routed wires'
-# own extraction and routes what it touched, in the variant eco2: the ECO 2
-# database. eco/eco2/record.tcl writes its figures against the start.
-ECO2_FIRST   := $(WORK)/results/asap7/davos_ssd/eco2_first
-ECO2         := $(WORK)/results/asap7/davos_ssd/eco2
-ECO2_SYNTH   := $(WORK)/results/asap7/davos_ssd/eco2_synth
-ECO2_RTL     := $(addprefix $(CURDIR)/$(ECO2_SRC)/rtl/,$(notdir $(RTL_FILES)))
-ECO2_SCRIPTS := $(sort $(wildcard eco/eco2/*.tcl eco/eco2/*.py))
-
-eco2_synth_key := $(call digest,flow/synth.tcl eco/config.mk $(RTL_FILES) eco/eco2/rtl.patch,$(kit_key) $(call section,Design) $(call section,Synthesis) $(DONT_USE))
-eco2_key       := $(call digest,$(ECO2_SCRIPTS),$(eco_key) $(eco2_synth_key))
-eco2_swap_key  := $(call digest,eco/eco2/final/swap.tcl,$(eco2_key))
-
-.PHONY: eco2-synth eco2
-eco2-synth: $(STAMPS)/eco2_synth.$(eco2_synth_key)
-eco2:       $(STAMPS)/eco2_swap.$(eco2_swap_key)
-
-$(STAMPS)/eco2_synth.$(eco2_synth_key): $(STAMPS)/kit.$(kit_key) | $(STAMPS)/eco2_src.$(eco2_src_key)
-	$(call run_stage,eco2_synth,FLOW_VARIANT=eco2_synth VERILOG_FILES='$(ECO2_RTL)' do-yosys-canonicalize do-yosys,$(ORFS_ECO))
-	@cp $(ECO2_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_synth.v
-
-$(STAMPS)/eco2.$(eco2_key): $(STAMPS)/eco.$(eco_key) $(STAMPS)/eco2_synth.$(eco2_synth_key)
-	$(call routed_start,$(ECO),$(ECO2_FIRST),6_1_fill.sdc)
-	$(call run_stage,eco2,FLOW_VARIANT=eco2_first run RUN_SCRIPT=$(CURDIR)/eco/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 ECO2_BEFORE=$(CURDIR)/$(RESULTS)/1_synth.v ECO2_AFTER=$(CURDIR)/$(ECO2_SYNTH)/1_synth.v,$(ORFS_ECO))
-	@rm -f $@
-	$(call route_edit,$(ORFS_ECO),eco2_first,$(ECO2_FIRST))
-	$(call run_stage,eco2,FLOW_VARIANT=eco2_first do-6_report,$(ORFS_ECO))
-	@rm -f $@
-	$(call routed_start,$(ECO2_FIRST),$(ECO2),6_1_fill.sdc)
-	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/repair.tcl RUN_LOG_NAME_STEM=6_eco2_repair,$(ORFS_ECO))
-	@rm -f $@
-	$(call route_edit,$(ORFS_ECO),eco2,$(ECO2))
-	$(call run_stage,eco2,FLOW_VARIANT=eco2 do-6_report do-gds,$(ORFS_ECO))
-	@rm -f $@
-	$(call run_stage,eco2,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/record.tcl RUN_LOG_NAME_STEM=6_eco2_record,$(ORFS_ECO))
-
-# Setup left by the second route is repaired by flavour swaps on the routed
-# database (eco/eco2/final/swap.tcl), which move no wire, and the final
-# report, GDS and record are written again.
-$(STAMPS)/eco2_swap.$(eco2_swap_key): $(STAMPS)/eco2.$(eco2_key)
-	$(call run_stage,eco2_swap,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/final/swap.tcl RUN_LOG_NAME_STEM=6_eco2_swap,$(ORFS_ECO))
-	@rm -f $@
-	$(call run_stage,eco2_swap,FLOW_VARIANT=eco2 do-6_report do-gds,$(ORFS_ECO))
-	@rm -f $@
-	$(call run_stage,eco2_swap,FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco/eco2/record.tcl RUN_LOG_NAME_STEM=6_eco2_record,$(ORFS_ECO))
-
-# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of the frozen
-# database, the kit-update ECO and ECO 2. Each corner takes sign-off's extraction where it
+# and kit-update ECO databases. Each corner takes sign-off's extraction where it
 # exists and the flow's otherwise, so a new extraction, told apart by its
 # size and last lines, builds the views again.
 VIEWS       := build/views
@@ -294,13 +207,11 @@ extraction   = $(shell for file in $(sort $(wildcard $(1)/*.spef)); do \
 
 frozen_views_key := $(call digest,$(VIEWS_FILES),$(closure_key) $(call extraction,build/signoff/davos_ssd/parasitics))
 eco_views_key    := $(call digest,$(VIEWS_FILES),$(eco_key) $(call extraction,build/signoff/davos_ssd_eco/parasitics))
-eco2_views_key   := $(call digest,$(VIEWS_FILES),$(eco2_swap_key) $(call extraction,build/signoff/davos_ssd_eco2/parasitics))
 
-.PHONY: views views-frozen views-eco views-eco2
-views: views-frozen views-eco views-eco2
+.PHONY: views views-frozen views-eco
+views: views-frozen views-eco
 views-frozen: $(STAMPS)/views_frozen.$(frozen_views_key)
 views-eco:    $(STAMPS)/views_eco.$(eco_views_key)
-views-eco2:   $(STAMPS)/views_eco2.$(eco2_views_key)
 
 $(STAMPS)/views_frozen.$(frozen_views_key): $(STAMPS)/closure.$(closure_key)
 	bash flow/views.sh frozen $(CLOSURE) flow/config.mk build/signoff/davos_ssd/parasitics $(VIEWS)/frozen
@@ -310,11 +221,6 @@ $(STAMPS)/views_frozen.$(frozen_views_key): $(STAMPS)/closure.$(closure_key)
 $(STAMPS)/views_eco.$(eco_views_key): $(STAMPS)/eco.$(eco_key)
 	bash flow/views.sh eco $(ECO) eco/config.mk build/signoff/davos_ssd_eco/parasitics $(VIEWS)/eco
 	@rm -f $(STAMPS)/views_eco.*
-	@touch $@
-
-$(STAMPS)/views_eco2.$(eco2_views_key): $(STAMPS)/eco2_swap.$(eco2_swap_key)
-	bash flow/views.sh eco2 $(ECO2) eco/config.mk build/signoff/davos_ssd_eco2/parasitics $(VIEWS)/eco2
-	@rm -f $(STAMPS)/views_eco2.*
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -343,8 +249,8 @@ picture: place
 	python3 flow/picture.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
 
 # Pictures of the frozen and ECO databases
-picture-final: closure eco eco2
-	for variant in closure eco eco2; do \
+picture-final: closure eco
+	for variant in closure eco; do \
 	  dir=$(WORK)/results/asap7/davos_ssd/$$variant; \
 	  PICTURE_ODB=$$dir/6_final.odb PICTURE_BOXES=$$dir/6_final_boxes.txt \
 	    openroad -no_init -threads 1 -exit flow/picture.tcl > $$dir/6_final_picture.log; \
@@ -357,7 +263,7 @@ picture-final: closure eco eco2
 # Every stage to GDS, then the sign-off command and the project's own checks
 # of the targets that it doesn't measure. Both run even if the first fails.
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
-# The stages run one after another, as `make eco2` runs them; each
+# The stages run one after another, as `make eco` runs them; each
 # database's sign-off starts as soon as that database is written and runs
 # beside the next stage, so give SIGNOFF_ARGS a -j that leaves the flow's
 # eight threads their cores (-j 7 on 15). Each sign-off's output goes to
@@ -374,13 +280,10 @@ signoff:
 	  $(call signoff_one,davos_ssd,closure) & pids="$$pids $$!"; \
 	  if $(MAKE) eco; then \
 	    $(call signoff_one,davos_ssd_eco,eco) & pids="$$pids $$!"; \
-	    if $(MAKE) eco2; then \
-	      $(call signoff_one,davos_ssd_eco2,eco2) & pids="$$pids $$!"; \
-	    else status=1; fi; \
 	  else status=1; fi; \
 	else status=1; fi; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in davos_ssd davos_ssd_eco davos_ssd_eco2; do \
+	for name in davos_ssd davos_ssd_eco; do \
 	  if [ -f $(SIGNOFF_LOGS)/$$name.log ]; then \
 	    echo "=== sign-off and own checks of $$name"; cat $(SIGNOFF_LOGS)/$$name.log; \
 	  else echo "=== $$name: not signed off, its stage failed"; fi; \

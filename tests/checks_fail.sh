@@ -53,16 +53,11 @@ expect_fail banned_cells   '^slvt_sequential DFFHQNx1_ASAP7_75t_SL +1 .*FAIL' \
 expect_fail kit_update     '^rules_M5_capacitance .*FAIL' \
   bash -c "python3 tests/cases/kit_unscaled_m5.py $work/kit_m5 && python3 checks/kit_update.py $work/kit_m5"
 
-# X check on the released and the patched RTL
-make -s eco2-src > "$work/eco2_src.log" 2>&1 || echo "make eco2-src failed, see $work/eco2_src.log"
-for pair in release:rtl eco2:build/eco2/src/rtl; do
-  label=${pair%%:*}
-  rtl=${pair#*:}
-  expect_fail "xcheck-lost-reset-$label" '^UNKNOWN cycle [0-9]+ desc_ready x' \
-    tests/xcheck/run.sh --rtl $rtl --patch $cases/xcheck_lost_reset.patch
-  expect_fail "xcheck-stuck-sync-$label" '^UNKNOWN cycle [0-9]+ desc_ready x' \
-    tests/xcheck/run.sh --rtl $rtl --patch $cases/xcheck_stuck_sync.patch
-done
+# X check
+expect_fail xcheck-lost-reset '^UNKNOWN cycle [0-9]+ desc_ready x' \
+  tests/xcheck/run.sh --patch $cases/xcheck_lost_reset.patch
+expect_fail xcheck-stuck-sync '^UNKNOWN cycle [0-9]+ desc_ready x' \
+  tests/xcheck/run.sh --patch $cases/xcheck_stuck_sync.patch
 
 # Every check fails on a missing input
 missing=$work/absent

@@ -33,16 +33,6 @@ signoff_only() {
   return $rc
 }
 
-# ECO 2 is judged on the patched copy and the updated kit's Liberty
-signoff_eco2() {
-  if ! make -s kit eco2-src > build/ci/eco2_inputs.log 2>&1; then
-    tail -n 20 build/ci/eco2_inputs.log
-    echo "make kit eco2-src failed"
-    return 1
-  fi
-  signoff_only "$1" "$2" signoff/davos_ssd_eco2.toml
-}
-
 signoff_early() {
   signoff run signoff/davos_ssd.toml --early "$(make -s print-placed-odb)" > build/ci/signoff_early.log 2>&1
   local rc=$?
@@ -77,9 +67,6 @@ mkdir -p build/ci
 # Function
 step lock-design-bench-coverage-mutants signoff_only lock,design,bench,coverage,mutants function
 step xcheck tests/xcheck/run.sh
-step eco2-lock-design-bench-coverage-mutants signoff_eco2 lock,design,bench,coverage,mutants eco2_function
-step eco2-bench tests/eco2_bench.sh
-step eco2-xcheck tests/xcheck/run.sh --rtl build/eco2/src/rtl
 
 # Flow through global placement
 step place make ci-place

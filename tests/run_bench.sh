@@ -6,9 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Another RTL folder, bench file or list of case folders can be given, as
-# the ECO 2 bench does. A run's files are taken from the first case folder
-# that holds them.
+# Another RTL folder, bench file or list of case folders can be given. A
+# run's files are taken from the first case folder that holds them.
 build=${BENCH_BUILD:-build/tb}
 rtl_dir=${BENCH_RTL:-rtl}
 bench=${BENCH_TB:-tb/davos_ssd_tb.sv}

@@ -5,8 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The frozen database (closure), the kit-update ECO (eco), the frozen
-# database on the updated kit (before), or ECO 2 (eco2)
+# The frozen database (closure), the kit-update ECO (eco), or the frozen
+# database on the updated kit (before)
 database=${1:-closure}
 results=build/flow/results/asap7/davos_ssd/base
 final=build/flow/results/asap7/davos_ssd/$database
@@ -16,8 +16,6 @@ case $database in
   eco)     name=davos_ssd_eco; kit_platform=build/kit/asap7 ;;
   before)  name=before;        kit_platform=build/kit/asap7
            final=build/flow/results/asap7/davos_ssd/closure ;;
-  eco2)    name=davos_ssd_eco2; kit_platform=build/kit/asap7
-           synth=build/flow/results/asap7/davos_ssd/eco2_synth/1_synth.v ;;
   *)       echo "unknown database $database"; exit 1 ;;
 esac
 spef=${SIGNOFF_OUT:-build/signoff/$name}/parasitics

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# --rtl takes another RTL folder, such as the patched copy of ECO 2.
+# --rtl takes another RTL folder.
 # --patch applies a bad input to a copy of that folder first, and the check
 # must then fail.
 rtl_dir=rtl
