@@ -270,7 +270,11 @@ counted in ``DROP_COUNT``. It clears it when a record is staged. Software
 that keeps a copy of the watch table from the reports reads the table back
 when ``DROP_COUNT`` advances, and when it sets ``REPORT_EN`` again after a
 period with it clear. It takes the valid entries whose unreported bit is set
-from the read-back.
+from the read-back. A record staged before a read-back can arrive after it,
+so software applies a record or a read-back entry to a slot of its copy only
+if its epoch, and then its replaced bit, is not older than those of the entry
+that the copy holds, and empties the copy of a block after a core reset of
+that block.
 
 Two losses are not marked by the bit, and software covers them as follows:
 

@@ -152,7 +152,8 @@ or write that is cut after it leaves as if the packet were whole.
 
 For a read, the second flit is replaced by the register value. For a write,
 the data flit is applied only if it is the second flit and carries the last
-flag. A header that carries the last flag is marked done and nothing else
+flag. A read or write header with done clear and a hop count of zero that
+carries the last flag is marked done, with retry clear, and nothing else
 happens. A register address that is not in section 6.1 reads as zero and
 ignores writes.
 
@@ -165,8 +166,8 @@ set): the header leaves with done set and its hop count unchanged, and the
 next three flits are replaced by record words 0, 1 and 2 (the specification,
 section 6.1). A blank report header that is not filled leaves with its hop
 count decremented, modulo 16, so that the ring master can tell which block
-filled a packet. The record leaves the head when the fourth flit of the packet
-is forwarded. If the packet ends, by a last flag or by valid falling, before
+filled a packet. The record leaves the head at edge h+5, at which the fourth
+flit of the packet leaves the block. If the packet ends, by a last flag or by valid falling, before
 its fourth flit, the record stays in the head for the next blank packet. A
 cut report is filled as far as it goes. The second flit of a read is filled,
 and the fourth flit of a report takes record word 2, whether or not it carries
@@ -178,7 +179,9 @@ the last flag. Later flits of any packet leave unchanged.
 The flit that follows a flit with the last flag, or a cycle with
 ``ring_in_valid`` low, is a header. A packet whose valid falls before its last
 flit is cut. Its flits are forwarded as they come, but it is not acted on: a
-write is not applied and a record is not taken from the head.
+write is not applied and a record is not taken from the head, unless the cut
+falls after the fourth flit of a report, whose record left with that flit
+(section 5.3).
 
 The node forwards nothing while the core domain is in reset, and
 ``ring_out_valid`` is low from the first reset edge, edge n+3 of section 7.1. After the reset it forwards and decodes nothing
@@ -265,6 +268,11 @@ no record, and software takes them from the read-back. The bit stays set
 until the slot is written again, so an entry already taken shows it again at
 the next read-back. A read-back of the table is 64 read commands, and under
 full load each costs at most one descriptor slot (section 8.6).
+
+Records staged before a read-back can arrive after it, so software applies a
+record or a read-back entry to a slot of its copy only if its epoch, and then
+its replaced bit, is not older than those of the entry that the copy holds.
+The copy of a block starts empty after a core reset of that block.
 
 Two losses are not marked by the bit:
 

@@ -149,8 +149,13 @@ a+8     promotion decided, watch table written, record staged, counters
 a+9     verdict presented on ``verdict_valid`` and ``verdict_data``
 ======  ========================================================================
 
-At D = 5 the minimum takes one more stage, every later event moves one edge,
-and the latency is 10.
+At D = 5 the minimum is registered at a+8. The watch-table read of a+6, and
+every event from a+7 on, move one edge later, and so does every edge that
+another section counts from them (a+8 becomes a+9, a_m+6 and a_m+7 become
+a_m+7 and a_m+8, e-6 becomes e-7). The sketch write stays at a+6. The ready
+gap of the interface specification, section 8.6, stays in cycle c+16, so a
+table read is served by edge c+24 and a table write lands by edge c+26. The
+latency is 10.
 
 4.2 Read-modify-write and forwarding
 ------------------------------------------------------------------------------
