@@ -234,8 +234,9 @@ before.
        the table is empty.
      - minor
      - Not changed (specification, section 4.6). Software discards the
-       records of the epoch in which the seeds load and reads the table
-       back after the load (interface specification, section 6.4).
+       records that arrive after the load with an epoch older than the one
+       that the load starts, and reads the table back after the load
+       (interface specification, section 6.4).
      - Bench run seeds. Its promotions at the two edges that a flush drops
        still count and report, and the read-back finds their slots empty.
        The rule for software is stated in the specification, section 4.7,
@@ -280,3 +281,122 @@ covers the writes of ``REPORT_EN`` and the core reset, and the runs hazards
 and ring cover the back-to-back and ring-write cases. No
 flop is added or removed, because the state macro and the forwarding
 registers already carry bits 62:49.
+
+4 Table-write bound and scan enable timing
+==============================================================================
+
+4.1 Findings
+------------------------------------------------------------------------------
+
+A table write could wait without bound under legal traffic, and no sign-off
+mode timed ``scan_en`` against its budget. The changed plan (the ready gap of
+the interface specification, section 8.6, for writes too, and ``scan_en``
+free in the shift mode) was worked through against the requirements and the
+plan only, with cases run on the reference model. The two faults and the
+findings of that reading are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - ``THRESHOLD`` 1, ``EPOCH_LENGTH`` 1, ``CONTROL`` 1, and a descriptor
+       in every cycle, each a new pair whose source falls in slot i mod 64,
+       so a promotion is decided at every edge. A ``WATCH_CMD`` write about
+       300 cycles later is acknowledged, and ``WATCH_BUSY`` then stays set
+       for as long as the traffic lasts. Every later command is refused.
+     - minor
+     - A write that has not landed by edge c+15 takes the ready gap of
+       cycle c+16 as a read does, so it lands by edge c+25 (interface
+       specification, section 8.6). The write term is its pending flop
+       alone, which keeps promote off the ready flop.
+     - Bench run table_write. It holds a promotion at every edge around
+       two writes and a read and expects the gap at c+16, the writes at
+       c+25 and the read at c+23. On the RTL before the bound it fails at
+       c+16 (``desc_ready`` expected 0, seen 1). Sign-off plants that
+       fault (``table_write_unbounded``) and the run must fail.
+   * - W2
+     - The shift mode held ``scan_en`` at 1 by case analysis, and the
+       functional mode at 0, so no mode timed it from the port to the SE pin
+       of any scan flop or the test enable of any clock gate against its
+       40% input budget.
+     - minor
+     - The shift mode leaves ``scan_en`` free, so its paths are timed at
+       10 ns at every corner. The functional paths are then timed at the
+       shift period too, and no new crossing of the clocks appears.
+     - Run r20, sign-off's shift mode on both databases.
+   * - W3
+     - The interface specification, section 4.1, gave the ready gap for a
+       pending read only, against section 8.6.
+     - minor
+     - Section 4.1 names a pending table command.
+     - Bench run table_write.
+   * - W4
+     - The write bound at D = 5 stood in the specification, section 4.1,
+       only. The reference model ignores the depth and gives a latency of
+       9 at D = 5 where the specification gives 10.
+     - minor
+     - The interface specification, section 8.6, gives c+24 and c+26 at
+       D = 5. The model is not changed, because the block is built at D = 4.
+     - None at D = 5. The D = 5 edges were worked by hand from the
+       specification, section 4.1.
+   * - W5
+     - A write pending under full load while a seed load takes effect, with
+       the marked descriptor accepted at c+18: the dropped promotion at c+24
+       holds off the write, which lands at c+25 and is dropped too. The
+       outcome is the one the documents state, but the model flagged the
+       case as a hazard, so no case file held it.
+     - minor
+     - The model no longer flags the case, and no rule changes.
+     - Bench run table_write, second part. Two writes pending under full
+       load meet a seed load whose marked descriptor is accepted at c+18
+       and at c+19. Each write lands at c+25 and is dropped, ``WATCH_BUSY``
+       clears there, and a table read finds the slot empty.
+   * - W6
+     - After a seed load a read-back finds slot 23 invalid with epoch 0,
+       where the copy holds an entry of epoch 1. By the merge rule the
+       read-back is older, so the copy keeps a source that the table no
+       longer holds.
+     - minor
+     - An invalid read-back entry empties the slot of the copy, and the
+       epoch test applies to records and valid entries (interface
+       specification, section 6.4).
+     - None, because the bench does not model software's copy. The rule
+       is stated in the interface specification, section 6.4, and the
+       integration notes, section 9.
+   * - W7
+     - The record of X (slot 23, epoch 1) leaves just before a core reset
+       of the block, whose epoch count restarts at 0. A copy emptied at the
+       reset takes X's record, and then treats the records and read-back of
+       a later promotion into slot 23 as older until the epoch passes 1.
+     - minor
+     - After a core reset software drops the block's records until a
+       packet sent after the reset has come back round the ring, and then
+       starts the copy empty (interface specification, section 6.4).
+     - None, as for W6.
+   * - W8
+     - "The records of the epoch in which the seeds load" had two readings,
+       the epoch before the marked descriptor and the epoch that it starts.
+       The second loses valid records that arrive after an early read-back.
+     - note
+     - Software discards the records that arrive after the load with an
+       epoch older than the one that the load starts.
+     - None, as for W6.
+
+4.2 Checked and found to hold
+------------------------------------------------------------------------------
+
+At D = 4 every table command under full promotion load lands by its stated
+edge and costs one descriptor slot. A seed-load flush from c+3 to c+23, a core
+reset from c+10 to c+19, an epoch change at the gap and back-to-back commands
+all give the outcome that the documents state: a later command cannot take
+effect before c+27, so at most one slot is lost per command. For ``scan_en``
+in the shift mode about 5.9 ns of the 10 ns period is left for its buffer tree
+after the 4 ns input delay, and hold from a zero minimum delay after the mean
+clock arrival is met by any buffer tree. In the functional mode sign-off holds
+``scan_en`` at 0, and the flow times its hold alone.

@@ -586,10 +586,7 @@ class Block:
         ring_read_slot = None
         if command is not None and command.edge < edge:
             if command.kind == 'write' and command.served is None:
-                if promote:
-                    if edge in self.watch.dropped or (d6 is not None and d6.flush):
-                        self.hazard(edge, 'ring table write waits on a dropped promotion')
-                else:
+                if not promote:
                     watch_write = (command.slot, (command.tag, command.state & MASK63),
                                    bool(command.state >> 63))
                     command.served = edge

@@ -2090,6 +2090,7 @@ def unreported(run):
 # ============================================================================
 SWEEP_LENGTH = 640
 TARGET_SLOT  = 5
+SEED_LOADS   = ((18, 0x1111222233334444), (19, 0x5555666677778888))
 
 
 def slot_sweep(pool, count):
@@ -2140,6 +2141,109 @@ def check_table_commands(run, since):
     return served == wanted
 
 
+def write_during_seed_load(run, lead, idle, tag, seed):
+    table_write(run, TARGET_SLOT, tag, WATCH_VALID, command=False)
+    run.ring_idle(lead)
+    command_edge = run.ring_start() + 3
+    run.write(REG_WATCH_CMD, 2)
+    run.ring_idle(idle)
+    run.write(REG_SEED_SOURCE + 1, seed)
+    run.read(REG_STATUS)
+    wait_for_table(run)
+    status = run.model.status()
+    run.read(REG_STATUS)
+    table_read(run, TARGET_SLOT)
+    model = run.model
+    entry = ((model.watch_tag_hi << 64) | model.watch_tag_lo, model.watch_state)
+    served = model.last_command.kind == 'read' and model.last_command.served is not None
+    run.read(REG_STATUS)
+    run.drain_ring()
+    return command_edge, status, entry, served
+
+
+def seed_load_fault(run, offset, command_edge, status, entry, served):
+    # Counted from c, the write must wait on promotions at every edge up to
+    # c+24, take the one ready gap at c+16 and land at c+25, where the flush
+    # of the mark at c+offset drops it. The slot then reads back empty.
+    events = [(edge - command_edge, text) for edge, text in run.model.events
+              if edge > command_edge]
+    flushes = [edge for edge, text in events if text == 'marked descriptor with flush'][:1]
+    writes = [edge for edge, text in events if text.startswith('ring table write')]
+    gaps = [n - command_edge for n in range(command_edge, command_edge + 26)
+            if not run.expected[n][1].desc_ready]
+    promoted = sorted(edge - command_edge for edge, _, _, _ in run.model.promotions
+                      if command_edge < edge <= command_edge + 25)
+    if flushes != [offset] or writes != [25] or gaps != [16]:
+        return 'flush at c+%s, write at c+%s, ready gaps at c+%s' % (flushes, writes, gaps)
+    if writes[0] - flushes[0] not in (6, 7):
+        return 'the flush of c+%d does not drop the write of c+25' % offset
+    if promoted != list(range(1, 25)):
+        return 'promotions at c+%s' % promoted
+    if status & 3 or entry != (0, 0) or not served:
+        return 'STATUS %#x, slot %d reads %s after the flush' % (status, TARGET_SLOT, entry)
+    return None
+
+
+def mark_possible(run, command_edge, offset):
+    # A mark at c+offset needs an epoch change at c+offset-1, or at c+16 for
+    # c+18, since no descriptor is accepted at c+17. Leads that place no tick
+    # there are skipped without a trial.
+    ticks = [edge - command_edge for edge in range(command_edge + 16, command_edge + offset)
+             if edge in run.ticks]
+    return bool(ticks) and max(ticks[-1] + 1, 18) == offset
+
+
+def writes_during_seed_load(run, pool):
+    # A seed write behind a pending table write makes the marked descriptor
+    # of c+18 or c+19 a flush, which drops the write at c+25. At c+18 the
+    # promotion of c+24 is dropped as well but still holds off the write.
+    base = pool.fresh() & ~0xFFFFFFFF
+    for index, src in enumerate(slot_sweep(pool, SWEEP_LENGTH)):
+        run.send(src, base + index, 4200)
+    run.model.trace = True
+
+    for offset, seed in SEED_LOADS:
+        tag = pool.fresh()
+        found = None
+        for lead in range(128):
+            if not mark_possible(run, run.ring_start() + 8 + lead + 3, offset):
+                continue
+            for idle in range(16):
+                trial = copy.deepcopy(run)
+                outcome = write_during_seed_load(trial, lead, idle, tag, seed)
+                if seed_load_fault(trial, offset, *outcome) is None:
+                    found = (lead, idle)
+                    break
+            if found:
+                break
+        else:
+            raise AssertionError('%s: no lead gives a flush at c+%d and an empty slot'
+                                 % (run.name, offset))
+        outcome = write_during_seed_load(run, found[0], found[1], tag, seed)
+        fault = seed_load_fault(run, offset, *outcome)
+        if fault:
+            raise AssertionError('%s: %s' % (run.name, fault))
+
+    # The parser holds a descriptor that is not accepted, so the queue is
+    # cut only behind an accepting cycle.
+    run.until(lambda: run.expected[-1][1].desc_ready)
+    run.model.trace = False
+    run.descriptors.clear()
+    run.drain()
+    read_counters(run)
+    run.drain()
+
+
+def parser_holds(run):
+    for n in range(run.now - 1):
+        stimulus, following = run.stimuli[n], run.stimuli[n + 1]
+        if (stimulus.desc_valid and not run.expected[n][1].desc_ready and stimulus.core_rst_n
+                and (not following.desc_valid
+                     or (following.src, following.dst, following.dport, following.tag)
+                     != (stimulus.src, stimulus.dst, stimulus.dport, stimulus.tag))):
+            raise AssertionError('%s: descriptor of cycle %d not held' % (run.name, n))
+
+
 def table_write_bound(run):
     run.power_up()
     run.write(REG_THRESHOLD, 1)
@@ -2180,6 +2284,9 @@ def table_write_bound(run):
     run.drain()
     read_counters(run)
     run.drain()
+
+    writes_during_seed_load(run, pool)
+    parser_holds(run)
 
 
 # ============================================================================
