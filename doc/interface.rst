@@ -270,16 +270,19 @@ the next read-back. A read-back of the table is 64 read commands, and under
 full load each costs at most one descriptor slot (section 8.6).
 
 Records staged before a read-back can arrive after it, so software applies a
-record or a read-back entry to a slot of its copy only if its epoch, and then
-its replaced bit, is not older than those of the entry that the copy holds.
-The copy of a block starts empty after a core reset of that block.
+record or a valid read-back entry to a slot of its copy only if its epoch, and
+then its replaced bit, is not older than those of the entry that the copy
+holds. A read-back entry whose valid bit is clear empties the slot of the
+copy. The epoch count restarts at a core reset, so after a core reset of a
+block software drops the records of that block until a packet sent after the
+reset has come back round the ring, and then starts the copy empty.
 
 Two losses are not marked by the bit:
 
 - A seed load flushes the table, but a promotion whose write the flush drops
   still sends its record (the specification, section 4.6). Software discards
-  the records of the epoch in which the seeds load, and of earlier epochs,
-  that arrive after the load, and reads the table back after the load.
+  the records that arrive after the load with an epoch older than the one
+  that the load starts, and reads the table back after the load.
 - A report packet that this block has filled can be cut by a core reset of a
   block downstream on the ring (section 5.4). The record is lost without a
   count, and the bit stays clear. Software reads every watch table on the
@@ -392,7 +395,7 @@ If a read has not been served by edge c+16, or a write has not landed by edge
 c+15, ``desc_ready`` is low in cycle c+16 only, so that no descriptor is
 accepted at edge c+17. A read is then served at edge c+23 at the latest, and
 a write lands at edge c+25 at the latest, at which no promotion can be
-decided. A write that lands at edge c+16 still takes the slot. Each table
+decided (c+24 and c+26 at D = 5). A write that lands at edge c+16 still takes the slot. Each table
 command under full load therefore costs at most one descriptor slot, and the
 sustained rate of one descriptor per cycle holds while no table command is
 pending.
