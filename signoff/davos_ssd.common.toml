@@ -36,8 +36,8 @@ reason = "the tick toggle of the ts_clk domain, one bit, through sync_2ff"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ts_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each through a two-flop synchronizer of its domain"
+modes  = ["func", "shift"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer of its domain; scan_en is free in shift mode, so the synchronizers' data inputs are seen there too"
 
 # =============================================================================
 # Scan
