@@ -36,8 +36,14 @@ reason = "the tick toggle of the ts_clk domain, one bit, through sync_2ff"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ts_rst_n"]
-modes  = ["func", "shift"]
-reason = "asynchronous reset pins, each through a two-flop synchronizer of its domain; scan_en is free in shift mode, so the synchronizers' data inputs are seen there too"
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ts_rst_n"]
+modes  = ["shift"]
+reason = "scan mode hands the resets to the pins, which the tester drives with the shift clocks from one source; the shift mode times them as core_clk and ts_clk inputs, and with scan_en free their paths to every flop and clock gate are seen"
 
 # =============================================================================
 # Scan
