@@ -2,19 +2,19 @@ name,figure,value
 davos_ssd,bench_cycles,7015
 davos_ssd,bench_descriptors_per_cycle,1
 davos_ssd,bench_verdict_latency_cycles,9
-davos_ssd,cell_area_um2,8326.35
+davos_ssd,cell_area_um2,8281.03
 davos_ssd,core_area_um2,18185
 davos_ssd,die_area_um2,19392.9
 davos_ssd,excepted_endpoints,16
-davos_ssd,exceptions,20
-davos_ssd,hold_slack_ns,0.007339
+davos_ssd,exceptions,19
+davos_ssd,hold_slack_ns,0.008496
 davos_ssd,max_delays_ns,17.343
 davos_ssd,period_ns,0.943
-davos_ssd,power_mw,120.167
-davos_ssd,setup_slack_ns,0.011587
-davos_ssd,synth_cells,45058
-davos_ssd,timed_endpoints,35396
-davos_ssd,wire_length_um,338223
+davos_ssd,power_mw,120.155
+davos_ssd,setup_slack_ns,0.010389
+davos_ssd,synth_cells,45071
+davos_ssd,timed_endpoints,43771
+davos_ssd,wire_length_um,335056
 davos_ssd_eco,bench_cycles,7015
 davos_ssd_eco,bench_descriptors_per_cycle,1
 davos_ssd_eco,bench_verdict_latency_cycles,9
