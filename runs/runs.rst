@@ -53,6 +53,7 @@ r18    74a2b84   frozen, GDS        +11.6     0          +7.3       n/a       0 
 r18    74a2b84   ECO, GDS           +10.5     0          +8.8       n/a       0      11,628
 r18    74a2b84   ECO 2, GDS         +13.9     0          +9.1       n/a       0      11,628
 r19    f3918b3   mutant draws       n/a       n/a        n/a        n/a       n/a    n/a
+r20    15f7228   frozen, GDS        +10.4     0          +8.5       n/a       0      11,576
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
@@ -104,3 +105,6 @@ the final reports' areas; its databases and netlists are byte for byte
 r16's and r17's.
 r19 is the sign-off command's mutant check at seeds 1 to 10 and the bench
 cases that it asked for (record r19).
+r20 is the new layout of the mended RTL from an empty build folder (record
+r20), with sign-off's slack and routing-rule count and the final report's
+area.
