@@ -15,6 +15,8 @@ beside the flow, and checked by ``tests/signoff_checks.sh``.
 
    SIGNOFF PASS davos_ssd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    closure: 12 passed, 0 failed
+   SIGNOFF PASS davos_ssd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   eco: 14 passed, 0 failed
 
 Stage times (seconds):
 
@@ -34,6 +36,13 @@ Stage times (seconds):
    === eco: 18 s                          (replace.tcl)
    === eco: 104 s                         (eco.tcl)
    === eco_first route: 1 attempts, 2764 s
+   === eco: 216 s                         (report)
+   === eco: 103 s                         (final.tcl)
+   === eco route: 1 attempts, 2443 s
+   === eco: 231 s                         (report and GDS)
+
+``make closure eco`` took 20,367 s (5 h 39 min), rc 0, with a peak of
+21.1 GB in one route.
 
 Closure route
 ==============================================================================
@@ -96,6 +105,7 @@ each of the 8,289 scan flops and the test enable of each clock gate.
 Database    Worst setup at SS    Worst hold at FF
 ==========  ===================  =================
 Frozen      +3.281 ns            +17.4 ps
+ECO         +3.253 ns            +16.7 ps
 ==========  ===================  =================
 
 The setup path ends at ``ring/output_data[58]`` and the hold path at
@@ -124,5 +134,27 @@ Area, final report (um2)          11,622                11,576
 Kit-update ECO
 ==============================================================================
 
-The kit-update ECO stage of r20 was still routing its second pass when this
-record was written, so its database is not yet signed off.
+The frozen database on the updated kit (``make signoff-before``) misses
+setup by 2.3 ps at SS on one endpoint,
+``ingress_stage/update_source[87]`` to the enable of a ring counter's clock
+gate, and clocks 7 registers later than 350 ps (350.2 ps at most), as
+release 1.2's did (r16b: -6.4 ps, 9 registers). The kit-update ECO replaced
+no cell, since the frozen database holds no banned one. Its first pass
+swapped 12 clock-tree cells to a faster flavour, sized up 4 cells, added 2
+slew buffers and 77 hold buffers, and routed the touched nets and 1,681
+neighbour nets in one session with no marker left. Its second pass, on its
+own extraction, added 6 hold buffers. Sign-off's frozen check finds no
+change of logic, ports, pins, pin order or outline.
+
+================================  ====================  ====================
+Figure                            Frozen, updated kit   Kit-update ECO
+================================  ====================  ====================
+Setup func SS (ps)                -2.3                  +12.2
+Hold func FF (ps)                 +7.8                  +9.3
+core_clk insertion max (ps)       350.2                 345.9
+Signal slew at SS (ps)            294.9                 281.7
+Area, final report (um2)          11,576                11,583
+================================  ====================  ====================
+
+Neither database was built again in a second clone, and ``signoff run
+--release`` was not run on them.

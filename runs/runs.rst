@@ -54,6 +54,8 @@ r18    74a2b84   ECO, GDS           +10.5     0          +8.8       n/a       0 
 r18    74a2b84   ECO 2, GDS         +13.9     0          +9.1       n/a       0      11,628
 r19    f3918b3   mutant draws       n/a       n/a        n/a        n/a       n/a    n/a
 r20    15f7228   frozen, GDS        +10.4     0          +8.5       n/a       0      11,576
+r20    15f7228   frozen, new kit    -2.3      -2.3       +7.8       n/a       0      11,576
+r20    15f7228   ECO, GDS           +12.2     0          +9.3       n/a       0      11,583
 =====  ========  =================  ========  =========  =========  ========  =====  ===========
 
 r01 area is cells and macros of the synthesized netlist. r 03 slack, hold and
