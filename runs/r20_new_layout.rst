@@ -7,9 +7,12 @@ empty build folder, with ``make closure eco`` at 8 threads in a fresh clone
 of commit 6d3b6fc, whose tree is that of commit 15f7228. The RTL carries the
 unreported bit of release 1.2's ECO 2 and the bound of a table write, and the
 shift mode leaves ``scan_en`` free. No stage input changed after that commit:
-``make -n final`` at main's head on r20's build has nothing to do. Each
-database was then signed off with ``signoff run --record`` at 7 threads
-beside the flow, and checked by ``tests/signoff_checks.sh``.
+``make -n final`` at commit 7988668 on r20's build had nothing to do. Each
+database was then signed off by ``signoff run --record`` with the
+configuration of commit cb26c59 (the frozen one at 7 threads beside the
+ECO stage, the kit-update ECO at 14 after it), and checked by
+``tests/signoff_checks.sh``. ``make signoff-before`` ran at 6 threads beside
+the ECO's second route.
 
 .. code-block:: text
 
@@ -17,6 +20,18 @@ beside the flow, and checked by ``tests/signoff_checks.sh``.
    closure: 12 passed, 0 failed
    SIGNOFF PASS davos_ssd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    eco: 14 passed, 0 failed
+
+.. image:: layout_r20_frozen.png
+   :width: 200
+   :alt: Frozen database of r20, cells coloured by unit
+
+.. image:: layout_r20_eco.png
+   :width: 200
+   :alt: Kit-update ECO database of r20, cells coloured by unit
+
+The pictures show the frozen and kit-update ECO databases, written by
+``flow/picture.tcl`` and ``flow/picture.py`` as ``make picture-final`` runs
+them.
 
 Stage times (seconds):
 
