@@ -363,8 +363,10 @@ findings of that reading are listed below.
        read-back is older, so the copy keeps a source that the table no
        longer holds.
      - minor
-     - An invalid read-back entry empties the slot of the copy, and the
-       epoch test applies to records and valid entries (interface
+     - After a seed load software empties the slots of its copy whose
+       epoch is older than the one that the load starts. The epoch test
+       applies to records and valid read-back entries, and a read-back
+       entry whose valid bit is clear leaves the copy as it is (interface
        specification, section 6.4).
      - None, because the bench does not model software's copy. The rule
        is stated in the interface specification, section 6.4, and the

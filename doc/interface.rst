@@ -269,20 +269,24 @@ until the slot is written again, so an entry already taken shows it again at
 the next read-back. A read-back of the table is 64 read commands, and under
 full load each costs at most one descriptor slot (section 8.6).
 
-Records staged before a read-back can arrive after it, so software applies a
-record or a valid read-back entry to a slot of its copy only if its epoch, and
-then its replaced bit, is not older than those of the entry that the copy
-holds. A read-back entry whose valid bit is clear empties the slot of the
-copy. The epoch count restarts at a core reset, so after a core reset of a
+Records staged before a read-back can arrive after it, and a record staged
+after the read of a slot can arrive before software reads the data registers,
+so software applies a record or a valid read-back entry to a slot of its copy
+only if its epoch, and then its replaced bit, is not older than those of the
+entry that the copy holds. A read-back entry whose valid bit is clear leaves
+the copy as it is: the block empties a slot only at a seed load (below), at a
+core reset and at a ring write with the valid bit clear, which is software's
+own. The epoch count restarts at a core reset, so after a core reset of a
 block software drops the records of that block until a packet sent after the
 reset has come back round the ring, and then starts the copy empty.
 
 Two losses are not marked by the bit:
 
 - A seed load flushes the table, but a promotion whose write the flush drops
-  still sends its record (the specification, section 4.6). Software discards
-  the records that arrive after the load with an epoch older than the one
-  that the load starts, and reads the table back after the load.
+  still sends its record (the specification, section 4.6). After the load
+  software discards the records that arrive with an epoch older than the one
+  that the load starts, empties the slots of its copy whose epoch is older
+  than that one, and reads the table back.
 - A report packet that this block has filled can be cut by a core reset of a
   block downstream on the ring (section 5.4). The record is lost without a
   count, and the bit stays clear. Software reads every watch table on the
