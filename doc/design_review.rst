@@ -239,9 +239,8 @@ before.
        (interface specification, section 6.4).
      - Bench run seeds. Its promotions at the two edges that a flush drops
        still count and report, and the read-back finds their slots empty.
-       The rule for software is stated in the specification, section 4.7,
-       the interface specification, section 6.4, and the integration
-       notes, section 9.
+       The rule for software is stated in the interface specification,
+       section 6.4, and the specification, section 4.7, names the loss.
    * - U3
      - A block fills a report packet, and a core reset of the next block
        downstream cuts it on the ring. The promotion stands in the table, no
@@ -251,9 +250,9 @@ before.
        after a core reset of any block on the ring (interface
        specification, section 6.4).
      - No bench run, because the packet is lost on the ring beyond this
-       block. The rule for software is stated in the specification,
-       section 4.7, the interface specification, section 6.4, and the
-       integration notes, section 9.
+       block. The rule for software is stated in the interface
+       specification, section 6.4, and the specification, section 4.7,
+       names the loss.
    * - U4
      - In the first form, a gate after promote
        (``promote & ~(REPORT_EN & blocked)``) lengthens the worst setup path
@@ -369,8 +368,7 @@ findings of that reading are listed below.
        entry whose valid bit is clear leaves the copy as it is (interface
        specification, section 6.4).
      - None, because the bench does not model software's copy. The rule
-       is stated in the interface specification, section 6.4, and the
-       integration notes, section 9.
+       is stated in the interface specification, section 6.4.
    * - W7
      - The record of X (slot 23, epoch 1) leaves just before a core reset
        of the block, whose epoch count restarts at 0. A copy emptied at the

@@ -263,35 +263,11 @@ the frozen database on the updated kit before the ECO.
 9 Watch table for chip software
 ==============================================================================
 
-Bit 49 of the watch state word (``WATCH_STATE``) is the unreported bit. A
-promotion sets it when it stages no record, because ``CONTROL.REPORT_EN`` was
-clear or because the report queue was full and the record was dropped and
-counted in ``DROP_COUNT``. It clears it when a record is staged. Software
-that keeps a copy of the watch table from the reports reads the table back
-when ``DROP_COUNT`` advances, and when it sets ``REPORT_EN`` again after a
-period with it clear. It takes the valid entries whose unreported bit is set
-from the read-back. A record staged before a read-back can arrive after it,
-and a record staged after the read of a slot can arrive before software reads
-the data registers, so software applies a record or a valid read-back entry
-to a slot of its copy only if its epoch, and then its replaced bit, is not
-older than those of the entry that the copy holds. A read-back entry whose
-valid bit is clear leaves the copy as it is: the block empties a slot only at
-a seed load, at a core reset and at a ring write with the valid bit clear,
-which is software's own. After a core reset of a block, whose epoch count
-restarts, software drops that block's records until a packet sent after the
-reset has come back round the ring, and then starts the copy empty.
-
-Two losses are not marked by the bit, and software covers them as follows:
-
-- Seed load. A promotion whose table write the seed-load flush drops still
-  sends its record, for a slot that the flush has emptied. After the load
-  software discards the records that arrive with an epoch older than the one
-  that the load starts, empties the slots of its copy whose epoch is older
-  than that one, and reads the table back.
-- Core reset downstream. A report packet that a block has filled is lost
-  when a core reset of a block downstream on the ring cuts it, and no
-  counter moves. Software reads every watch table on the ring back after any
-  core reset on the ring and compares it with its copy.
-
-The rules are given for the ports in the interface specification, section
-6.4.
+Chip software that keeps a copy of every block's watch table from the
+promotion reports follows the interface specification, section 6.4. That
+section gives the unreported bit of the watch state word (bit 49 of
+``WATCH_STATE``), when software reads a table back, how it merges records
+and read-back entries into its copy, and what it does after a core reset of
+the block, after a seed load, and after a core reset of a block downstream
+on the ring, the cases in which a record is lost or names a slot that the
+table no longer holds.
